@@ -1,0 +1,38 @@
+{
+  "top": "pimc",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/pimc_rsqrt.sv",
+    "rtl/pimc_kalman.sv",
+    "rtl/pimc_basis.sv",
+    "rtl/pimc_window.sv",
+    "rtl/pimc_mac.sv",
+    "rtl/pimc_axi.sv",
+    "rtl/pimc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.70, "target_ns": 12.70},
+    {"port": "axi_clk", "period_ns": 25.40, "target_ns": 25.40}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pimc_tb",
+    "files": ["tb/pimc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pimc_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/pimc/setup.tcl", "sdc": ["constraints/pimc_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,121 @@
+Boaster-PIMC interface
+======================
+
+This page gives what you see at the ports and registers of ``pimc``. Number
+formats and the processing rules are in ``specification.rst``.
+
+Ports
+-----
+
+=====================  =====  =====  ====================================================
+port                   dir    bits   function
+=====================  =====  =====  ====================================================
+``clk``                in     1      core clock, 78.75 MHz
+``axi_clk``            in     1      AXI4-Lite clock, ``clk`` divided by 2, in phase
+``rst_n``              in     1      core reset, active low
+``axi_rst_n``          in     1      AXI4-Lite reset, active low
+``tx_valid``           in     1      TX sample strobe, both branches
+``tx_i0``, ``tx_q0``   in     16     TX branch 0 sample, s16.15
+``tx_i1``, ``tx_q1``   in     16     TX branch 1 sample, s16.15
+``rx_valid``           in     1      RX sample strobe, both branches
+``rx_i0``, ``rx_q0``   in     16     RX branch 0 sample, s16.15
+``rx_gain_step0``      in     1      RX branch 0 gain-step flag of this sample
+``rx_i1``, ``rx_q1``   in     16     RX branch 1 sample, s16.15
+``rx_gain_step1``      in     1      RX branch 1 gain-step flag of this sample
+``res_valid``          out    1      residual strobe, both branches
+``res_i0``, ``res_q0`` out    16     residual of branch 0, s16.15
+``res_i1``, ``res_q1`` out    16     residual of branch 1, s16.15
+``s_axi_awvalid``      in     1      AXI4-Lite write address channel
+``s_axi_awready``      out    1
+``s_axi_awaddr``       in     12
+``s_axi_awprot``       in     3      ignored
+``s_axi_wvalid``       in     1      AXI4-Lite write data channel
+``s_axi_wready``       out    1
+``s_axi_wdata``        in     32
+``s_axi_wstrb``        in     4
+``s_axi_bvalid``       out    1      AXI4-Lite write response channel
+``s_axi_bready``       in     1
+``s_axi_bresp``        out    2
+``s_axi_arvalid``      in     1      AXI4-Lite read address channel
+``s_axi_arready``      out    1
+``s_axi_araddr``       in     12
+``s_axi_arprot``       in     3      ignored
+``s_axi_rvalid``       out    1      AXI4-Lite read data channel
+``s_axi_rready``       in     1
+``s_axi_rdata``        out    32
+``s_axi_rresp``        out    2
+``scan_en``            in     1      scan shift enable, also the clock gates' test enable
+``test_mode``          in     1      bypasses both reset synchronizers
+``scan_in``            in     16     scan chain inputs
+``scan_out``           out    16     scan chain outputs
+=====================  =====  =====  ====================================================
+
+All inputs are sampled at the rising edge of their clock: the ``tx_``,
+``rx_`` and test ports on ``clk``, the ``s_axi_`` ports on ``axi_clk``.
+Outputs change only after a rising edge of their clock. In functional mode
+``scan_en`` and ``test_mode`` must be 0.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers. Settings live in the ``axi_clk`` domain
+and are reset by ``axi_rst_n``. Status registers live in the ``clk`` domain
+and are reset by ``rst_n``. Unlisted addresses read as 0 and ignore writes,
+with an OKAY response. ``wstrb`` is honoured byte by byte on settings.
+
+=======  ================  ====  ===========  ========================================
+offset   name              type  reset        fields
+=======  ================  ====  ===========  ========================================
+0x000    ``ID``            RO    0x50494D43   block identifier
+0x004    ``CONTROL``       RW    0            [0] ``cancel_en``, [1] ``adapt_en0``,
+                                              [2] ``adapt_en1``
+0x008    ``DELAY``         RW    5            [8:0] D (held to 5 .. 500 as written),
+                                              [19:16] S
+0x00C    ``NCO_STEP``      RW    0            phase step per TX sample, 2^32 per turn
+0x010    ``P0``            RW    0x01000000   initial weight variance, unit 2^-34
+0x014    ``MEAS_VAR0``     RW    0x00010000   R of branch 0, unit 2^-30
+0x018    ``MEAS_VAR1``     RW    0x00010000   R of branch 1, unit 2^-30
+0x01C    ``PROC_VAR0``     RW    0x00000100   q of branch 0, unit 2^-34
+0x020    ``PROC_VAR1``     RW    0x00000100   q of branch 1, unit 2^-34
+0x040    ``STATUS``        W1C   0            [0] ``tx_overrun``, [1] ``rx_overrun``,
+                                              [2] ``rsqrt_zero`` (sticky);
+                                              [8] ``init_busy`` (live, read only)
+0x044    ``SPACING``       RO    0x000000FF   [7:0] least, [15:8] greatest cycles from
+                                              the newest ``tx_valid`` to each
+                                              ``rx_valid``, saturating at 255;
+                                              cleared by any write
+0x048    ``GAIN_STEP0``    RO    0            RX samples flagged on branch 0
+0x04C    ``GAIN_STEP1``    RO    0            RX samples flagged on branch 1
+0x050    ``UPDATES0``      RO    0            committed measurement updates, branch 0
+0x054    ``UPDATES1``      RO    0            committed measurement updates, branch 1
+0x058    ``UPDATE_LAT``    RO    0            greatest cycles from a committing
+                                              residual to the adoption of its weights
+0x05C    ``RX_COUNT``      RO    0            accepted RX samples
+=======  ================  ====  ===========  ========================================
+
+The counters are 32 bits and wrap.
+
+Ordering and collisions
+-----------------------
+
+=============================================  ============================================
+case                                           outcome
+=============================================  ============================================
+AXI write and read of one register in the      the read returns the value before the write
+same ``axi_clk`` cycle
+setting written during an update               the engine reads ``MEAS_VARr`` at the start
+                                               of each measurement update, ``PROC_VARr`` at
+                                               the start of each process-noise update and
+                                               ``P0`` at the start of each initialization;
+                                               an update in flight keeps what it read
+``DELAY`` written while running                a new pairing is set at the next accepted RX
+                                               sample
+window read and write of one entry             cannot occur, because D is at least 5
+``tx_valid`` and ``rx_valid`` in one cycle     both are accepted; with S = 0 that TX sample
+                                               counts as arrived for the pairing
+status read while its counter moves            the value held at the sampling ``axi_clk``
+                                               edge, before or after the increment; either
+                                               is correct
+``STATUS`` flag cleared in the cycle of a      the new event wins and the flag stays set
+new event
+=============================================  ============================================

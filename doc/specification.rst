@@ -1,0 +1,393 @@
+Boaster-PIMC specification
+==========================
+
+The block removes passive intermodulation (PIM) from the two receive branches
+of a 2T2R FDD small-cell radio. Both transmit branches enter as 16-bit I/Q
+samples at 15.36 Msps. A basis generator forms four third-order terms,
+rotates them to the receive band with one NCO and writes each term into its
+own 512-entry window. For every receive sample, a MAC array multiplies the
+basis values that the delay setting selects by each branch's complex weights
+and subtracts the estimate, giving one residual per branch. A Kalman engine
+takes the residuals as innovations, tracks the weights as a random walk and
+broadcasts new weights to the MAC array. An AXI4-Lite slave holds the
+settings and the status counters.
+
+The block is one flat level, ``pimc``, in sky130hd, with six SRAMs. Ports and
+registers are listed in ``interface.rst``. The reference model in ``model/``
+implements every rule below bit for bit.
+
+Clocks and rates
+----------------
+
+===========  =========  ==================================================
+clock        period     use
+===========  =========  ==================================================
+``clk``      12.70 ns   core, 78.75 MHz
+``axi_clk``  25.40 ns   AXI4-Lite, rising edges on every second ``clk``
+                        rising edge
+===========  =========  ==================================================
+
+A sample lasts 78.75 / 15.36 = 5.127 cycles of ``clk``, so valids of one
+stream come 5 or 6 cycles apart. In scan shift mode both clock ports run at
+40 ns.
+
+Each direction's two branches share one valid. A valid that comes fewer than
+5 cycles after the last accepted valid of its stream is dropped and sets that
+stream's sticky overrun flag. The streams have no back-pressure, so every
+accepted RX sample is answered by exactly one residual.
+
+Sizing
+------
+
+``NUM_WEIGHTS`` (N) is the number of complex weights per receive branch,
+accepted from 6 to 10. The weights are split over the four terms, self terms
+first:
+
+===  ===========================
+N    taps of terms 0, 1, 2, 3
+===  ===========================
+6    2, 2, 1, 1
+7    2, 2, 2, 1
+8    2, 2, 2, 2
+9    3, 2, 2, 2
+10   3, 3, 2, 2
+===  ===========================
+
+Weight index k runs over term 0's taps first (tap 0, tap 1, ...), then term
+1's, and so on. The basis vector ``h`` has the same order.
+
+Number formats
+--------------
+
+``sW.F`` is a two's complement number of W bits with F fraction bits.
+``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with an arithmetic shift, and
+``rnd(x, 0) = x``. ``satW(x)`` clamps x to the range of a W-bit signed
+number. ``>>`` on signed values is arithmetic (floor). A complex value is a
+pair (I, Q) of equal formats. Products are exact until a ``rnd`` or shift is
+written.
+
+=====================  ============  =====================================
+quantity               format        unit of one code
+=====================  ============  =====================================
+TX, RX samples         s16.15        full scale
+basis terms ``b``      s16.15        full scale
+residual               s16.15        full scale
+innovation ``e``       s18           2^-15
+broadcast weight       s14           2^-11
+engine weight ``w``    s24           2^-21
+factor entry ``U``     s16           2^-17
+gain vector ``kn``     s20           2^-17
+process vector ``v``   s20           2^-17
+``f`` sum ``phi``      s29           2^-24
+alpha                  u40           2^-30 (residual variance)
+rotation ``c``         u18           2^-17
+rotation ``d``, ``s``  s19           2^-17
+normalized error       s16           2^-12
+``p0``, ``q``          u32           2^-34 (weight variance)
+``R``                  u32           2^-30 (residual variance)
+=====================  ============  =====================================
+
+Basis generator
+---------------
+
+TX sample n (accepted valids numbered from 0 after the core reset) carries
+``x0 = i0 + j q0`` and ``x1 = i1 + j q1``. The four terms, each scaled by 1/4:
+
+* ``|x|^2``: ``m0 = rnd(i0*i0 + q0*q0, 15)`` (17 bits unsigned), and ``m1``
+  alike.
+* term 0: ``(sat16(rnd(i0*m0, 17)), sat16(rnd(q0*m0, 17)))``.
+* term 1: the same with ``x1`` and ``m1``.
+* ``x0^2``: ``s0 = (rnd(i0*i0 - q0*q0, 15), rnd(2*i0*q0, 15))`` (18 bits
+  signed), and ``s1`` alike.
+* term 2, ``x0^2 conj(x1)``: ``(sat16(rnd(s0.I*i1 + s0.Q*q1, 17)),
+  sat16(rnd(s0.Q*i1 - s0.I*q1, 17)))``.
+* term 3, ``x1^2 conj(x0)``: the same with the branches swapped.
+
+NCO
+~~~
+
+A 32-bit phase ``ph`` is 0 after the core reset. TX sample n is rotated by
+``ph(n)``, and then ``ph(n+1) = ph(n) + NCO_STEP`` modulo 2^32. The step
+register is read at each accepted TX sample.
+
+Cosine and sine come from a 16-iteration CORDIC in rotation mode:
+
+1. Quadrant ``qd = ph[31:30]``, residual angle ``z = ph[29:0]`` as a 32-bit
+   signed number (2^32 is one turn).
+2. Start with ``x = 19893``, ``y = 0`` (18-bit signed). 19893 is
+   ``floor(32760 / 1.6467602578654548)``, the CORDIC gain removed.
+3. For ``i = 0 .. 15``: if ``z >= 0``, ``x, y, z = x - (y >> i), y + (x >> i),
+   z - A[i]``; else ``x, y, z = x + (y >> i), y - (x >> i), z + A[i]``.
+4. Map the quadrant: qd 0 gives ``(c, s) = (x, y)``, 1 gives ``(-y, x)``, 2
+   gives ``(-x, -y)``, 3 gives ``(y, -x)``. Then ``c = sat16(c)``,
+   ``s = sat16(s)``.
+
+``A[i] = round(atan(2^-i) * 2^32 / (2 pi))``:
+
+  536870912, 316933406, 167458907, 85004756, 42667331, 21354465, 10679838,
+  5340245, 2670163, 1335087, 667544, 333772, 166886, 83443, 41722, 20861.
+
+Each term ``t`` is rotated to ``b = (sat16(rnd(t.I*c - t.Q*s, 15)),
+sat16(rnd(t.I*s + t.Q*c, 15)))``.
+
+Window
+------
+
+The window holds four banks, one per term, of 512 words. TX sample n is
+written at address ``n mod 512`` of every bank as ``{b.Q, b.I}`` (I in the
+low half). The write of sample n completes no later than 12 cycles after its
+``tx_valid``.
+
+Pairing
+~~~~~~~
+
+The canceller pairs the streams from arrival, never from the moment an
+enable is written. A pairing is set at the first accepted RX sample after any
+of these events:
+
+* the core reset ends,
+* ``CONTROL.cancel_en`` rises,
+* either stream drops a valid (overrun),
+* ``DELAY`` is written.
+
+At that RX sample m0, ``np`` is the index of the newest accepted TX sample
+whose ``tx_valid`` came at least S cycles before the ``rx_valid`` (a TX valid
+in the same cycle as the RX valid counts when S is 0). The tap-0 index of
+sample m0 is ``base(m0) = np - D``, and each later RX sample advances it by
+one: ``base(m) = base(m0) + (m - m0)``. Tap ``tau`` of term t for sample m is
+entry ``base(m) - tau`` of bank t.
+
+D and S come from the ``DELAY`` register. D is held between 5 and 500
+(a smaller written value is raised to 5, a larger one lowered to 500). With
+the write latency of 12 cycles and valids 5 or 6 cycles apart in both
+streams, D = 5 leaves at least one sample of margin between the write of an
+entry and its first read. Because of this, a read never meets a write of the
+same entry.
+
+S is set clear of the one-cycle variation of the TX-to-RX spacing, which the
+``SPACING`` register reports (see the integration notes in ``interface.rst``).
+
+A window entry reads as zero unless it was written after the latest rise of
+``cancel_en``. With W the number of TX samples accepted since that rise
+(saturating at 512) and ``n_new`` the newest of them, entry x is valid when
+``0 <= n_new - x < W``.
+
+The pairing sample m0 passes uncancelled (its residual is ``sat16(rx)``) and
+starts no update. Every later sample up to the next pairing is cancelled.
+
+MAC array and residual
+----------------------
+
+While ``cancel_en`` is 1 and sample m is cancelled, with ``w`` the broadcast
+weights of branch r (s14, unit 2^-11) and ``h`` the basis vector of sample m:
+
+* ``acc = sum over k of w[k] * h[k]`` (complex, exact),
+* ``est = sat20(rnd(acc, 11))``,
+* ``diff = rx - est`` (21 bits),
+* residual ``res = sat16(diff)`` and innovation ``e = sat18(diff)``.
+
+Otherwise ``est = 0``. The residual saturates at -32768 and +32767.
+
+The estimate of sample m+1 depends only on the basis and the weights, so it
+is computed during the interval after sample m. The MAC array latches both
+branches' broadcast weights at the estimate start of each sample
+(``est_start``), which lies a fixed number of cycles after the previous
+``rx_valid``. All of a branch's weights change together there and never
+during an estimate. The residual of an RX sample leaves ``L_RX`` cycles after
+its ``rx_valid``, with ``L_RX`` fixed and at most 10.
+
+Kalman engine
+-------------
+
+Each branch r has its own weights ``w`` (N complex, engine precision), its
+square-root covariance factor ``U`` (upper triangular, ``P = U U^H``, real
+positive diagonal), a counter of committed measurement updates modulo 16, and
+N cap flags. The measurement model is ``y = h^T w + noise`` with noise
+variance ``R_r``.
+
+Factor storage
+~~~~~~~~~~~~~~
+
+Factor banks A and B (256 words each) hold entry ``U[i][j]`` (i <= j,
+1-based) of branch r at address ``128*r + j*(j-1)/2 + i - 1`` as
+``{Q, I}``. Each branch has a bank bit that names its current bank. A
+measurement update reads the current bank and writes the next factor to the
+other, at the same addresses, and flips the bit when it commits. Rank-one
+updates work in place in the current bank. Initialization writes bank A and
+sets the bit to A.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(A)`` takes an unsigned 40-bit integer A and returns a mantissa M
+(18 bits, value M/2^16 in (1, 2]) and a shift k so that
+``1/sqrt(A) ~= M * 2^(k - 36)``.
+
+1. If A is 0, return ``M = 131071``, ``k = 19`` and set the sticky
+   ``STATUS.rsqrt_zero`` flag.
+2. L is the number of leading zeros of A in 40 bits, ``k = L >> 1``,
+   ``An = A << 2k`` (40 bits), ``m = An[39:22]`` (18 bits, value m/2^18 in
+   [1/4, 1)).
+3. Seed ``y0 = SEED[An[39:34]]``, with
+   ``SEED[t] = round(2^16 / sqrt((t + 0.5) / 64))`` for t = 16 .. 63:
+
+     129071, 125329, 121894, 118728, 115796, 113071, 110530, 108152,
+     105922, 103824, 101847, 99978, 98208, 96529, 94934, 93415,
+     91966, 90583, 89261, 87995, 86781, 85616, 84497, 83420,
+     82384, 81385, 80422, 79492, 78594, 77726, 76885, 76072,
+     75283, 74519, 73778, 73058, 72359, 71679, 71019, 70376,
+     69750, 69141, 68548, 67969, 67405, 66855, 66318, 65794.
+
+4. Two Newton steps, ``y1 = step(y0)`` and ``M = step(y1)``, where
+   ``step(y)``: ``a = (y*y) >> 16``, ``b = (m*a) >> 18``,
+   ``t = 3*2^16 - b``, ``return (y*t) >> 17``, all unsigned.
+
+For alpha (unit 2^-30) the reciprocal square root of the value is then
+``M * 2^(k - 21)``.
+
+Measurement update
+~~~~~~~~~~~~~~~~~~
+
+This is Carlson's column form, scaled so that every quantity stays bounded.
+With ``alpha0 = max(R_r, 16)``, ``(M0, k0) = rsqrt(alpha0)`` and ``m0`` the
+mantissa ``m`` of that call, for each column ``j = 1 .. N``:
+
+1. ``phi = sum over i <= j of h[i] * U[i][j]`` (complex, exact), then
+   ``phi = rnd(phi, 8)`` (s29, unit 2^-24).
+2. ``g = rnd(phi.I^2 + phi.Q^2, 18)`` and ``alpha_j = alpha_(j-1) + g``,
+   saturating at 2^40 - 1.
+3. ``(M_j, k_j) = rsqrt(alpha_j)``, with ``m_j`` its mantissa.
+4. ``T = (m_(j-1) * M_(j-1)) >> 18`` and
+   ``c = min(2^17, (T * M_j) >> (15 + k_(j-1) - k_j))``.
+5. ``d = (sat19(rnd(phi.I * M_j, 28 - k_j)), sat19(rnd(phi.Q * M_j,
+   28 - k_j)))``.
+6. For each ``i < j``, with ``kn[i]`` the gain vector (cleared at the start
+   of the update):
+   ``U'[i][j] = sat16(rnd(c*U[i][j] - d*kn[i], 17))`` and
+   ``kn[i] = sat20(rnd(c*kn[i] + conj(d)*U[i][j], 17))``,
+   both from the old ``U[i][j]`` and ``kn[i]``.
+7. On the diagonal: ``U'[j][j] = (sat16(rnd(c*U[j][j], 17)), 0)`` and
+   ``kn[j] = (sat20(rnd(d.I*U[j][j], 17)), sat20(rnd(-d.Q*U[j][j], 17)))``.
+8. Each new entry adds ``|U'[i][j]|^2`` (codes) to the row sum ``P[i]``
+   (cleared at the start).
+
+Then, with ``(MN, kN) = (M_N, k_N)`` and the innovation ``e`` of the sample:
+
+* ``en = (sat16(rnd(e.I*MN, 24 - kN)), sat16(rnd(e.Q*MN, 24 - kN)))``,
+  the innovation over its predicted deviation (unit 2^-12),
+* ``w[i] = sat24(w[i] + rnd(kn[i] * en, 8))`` for every i (complex product),
+* the broadcast weight is ``sat14(rnd(w[i], 10))``,
+* cap flag ``cap[i] = (P[i] >= p0)``.
+
+Process noise
+~~~~~~~~~~~~~
+
+After every 16th committed measurement update of a branch, the engine runs
+that branch's process-noise update: for each axis ``i = 1 .. N`` in order
+whose cap flag is clear, one rank-one update adds ``16 q_r`` to the
+covariance along axis i. An axis whose variance has reached ``p0`` takes no
+process noise, so axes that see no signal cannot push the others' entries to
+zero.
+
+With ``sigma = min(32767, 4 * isqrt(q_r))`` (isqrt is the integer square
+root, rounded down), ``v`` is cleared and ``v[i] = (sigma, 0)``. Then for
+``j = i`` down to 1:
+
+1. ``P2 = U[j][j].I^2 + v[j].I^2 + v[j].Q^2`` (unsigned), and
+   ``(M, k) = rsqrt(P2)``.
+2. ``c = min(2^17, (U[j][j].I * M) >> (19 - k))``, and
+   ``s = (sat19((v[j].I * M) >> (19 - k)), sat19((v[j].Q * M) >> (19 - k)))``.
+3. For each ``l <= j``: ``U'[l][j] = sat16(rnd(c*U[l][j] + conj(s)*v[l], 17))``,
+   and for ``l < j``: ``v[l] = sat20(rnd(c*v[l] - s*U[l][j], 17))``, both
+   from the old values. The imaginary part of ``U'[j][j]`` is written as 0.
+
+Each step needs the previous one's ``v[j-1]``, through an SRAM read, a
+complex multiply and the reciprocal square root, so the chain cannot be
+pipelined across steps.
+
+Initialization
+~~~~~~~~~~~~~~
+
+A branch is initialized after the core reset and at each rising edge of its
+``adapt_en`` bit: ``p0`` is taken at that moment, every ``U[j][j]`` is
+written as ``(min(32767, isqrt(p0)), 0)``, every entry above the diagonal as
+0, the bank bit is set to A, the weights are cleared, the update counter and
+the cap flags are cleared. Cleared weights reach the MAC array like new
+weights. An initialization request cancels any running update of that branch
+first, so that no write of the old update follows the new factor.
+
+Schedule
+~~~~~~~~
+
+The engine runs one job at a time: an initialization, a measurement update
+or a process-noise update.
+
+* A pending initialization starts as soon as the engine is idle (branch 0
+  first). A request for the branch whose job is running cancels that job.
+* A pending process-noise update starts as soon as the engine is idle.
+* A measurement update starts only at an ``est_start``, while the engine is
+  idle. It serves the branch whose turn it is when that branch's
+  ``adapt_en`` is set and it has no pending job, else the other branch under
+  the same rule. The estimate that starts there uses that branch's current
+  weights, and the engine captures the basis vector of that estimate.
+* The update commits when the residual of that sample arrives, if the
+  sample was cancelled and the branch's ``adapt_en`` is still set. Then the
+  new factor, weights and bank bit are written, the update counter of the
+  branch is incremented and the turn passes to the other branch. Otherwise
+  the update ends without any write of weights, factor bank bit or counters,
+  and the turn stays.
+* New weights are adopted at the first ``est_start`` after the update has
+  written them.
+* Clearing ``adapt_en`` cancels the running job of that branch without
+  commit. The branch keeps its last committed weights, which the MAC array
+  goes on applying.
+
+Every job has a fixed duration, given in the latency table below, so that the
+model reproduces the schedule from the valid cycles.
+
+Gain-step flags
+~~~~~~~~~~~~~~~
+
+Each RX sample carries a gain-step flag per branch. Revision A0 carries the
+flag through the MAC pipeline to the point where the engine decides on a
+commit and counts it there, in ``GAIN_STEP0`` and ``GAIN_STEP1``. It does not
+change the update.
+
+Resets
+------
+
+Both resets are active low. Each passes through its own two-flop
+``reset_sync``, which samples the port as data at its own clock's rising
+edge, so assertion and release both happen at that clock's edge, and every
+other register sees only the synchronizer's output. In ``test_mode`` the
+synchronizer passes the port straight through for scan.
+
+================  ===========  =================================================
+reset             minimum      effect
+================  ===========  =================================================
+``rst_n``         4 ``clk``    Core logic, window pointers, pairing, engine
+                  cycles       and every status counter and flag. The
+                               settings keep their values. Factors are
+                               initialized after release. No TX or RX
+                               sample is taken and ``res_valid`` stays 0.
+``axi_rst_n``     4 ``axi_clk``  The AXI4-Lite slave and all settings return
+                  cycles       to their reset values, which clears every
+                               enable. The core sees the enables fall at an
+                               ``axi_clk`` edge and cancels as described
+                               above. No AXI transfer is accepted.
+both              4 ``axi_clk``  Both of the above.
+                  cycles
+================  ===========  =================================================
+
+The minimum lengths cover the two synchronizer flops and one cycle of margin
+for the registers that they clear. The cycles around each edge in which a
+transfer is refused are given in ``interface.rst``.
+
+Scan and clock gating
+---------------------
+
+The netlist has full scan in 16 chains, stitched by location, and no chain
+mixes ``clk`` and ``axi_clk`` registers. Register banks that hold for many
+cycles (weights, settings, engine state, the per-sample basis pipeline) are
+behind ``clock_gate`` cells (sky130 ``sdlclkp``) whose test enable is
+``scan_en``.
