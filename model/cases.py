@@ -1,0 +1,382 @@
+# Testbench case generator
+
+import os
+import sys
+
+import numpy as np
+
+import pimc_model
+import timing
+import traffic
+from pimc_model import ADDRESS
+
+OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+NCO_STEP = 0x0A3D70A4
+GUARD = 2
+P0 = 0x10000000
+MEAS_VAR = 0x00000400
+PROC_VAR = 0x00000100
+CYCLE_LIMIT = 25000
+DIRECTORY_LIMIT = 3 * 1024 * 1024
+
+# AXI transfers stay this far apart so that each one completes alone.
+AXI_SPACING = 8
+
+# A status read is placed where its register holds for this many cycles
+# on either side, because the testbench samples it at one axi_clk edge.
+READ_GUARD = 10
+
+LOUD_DBFS = 6.0
+
+END_READS = ("ID", "CONTROL", "DELAY", "STATUS", "SPACING", "GAIN_STEP0", "GAIN_STEP1",
+             "UPDATES0", "UPDATES1", "UPDATE_LAT", "RX_COUNT")
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.events = []
+        self.wanted_reads = []
+        self.axi_cycles = []
+
+    def write(self, cycle, name, value):
+        cycle = self.axi_slot(cycle)
+        self.events.append((cycle, "WR", (ADDRESS[name], value)))
+        return cycle
+
+    def axi_slot(self, cycle):
+        """First even cycle from the given one that keeps AXI transfers apart."""
+        cycle += cycle & 1
+        while any(abs(cycle - other) < AXI_SPACING for other in self.axi_cycles):
+            cycle += 2
+        self.axi_cycles.append(cycle)
+        return cycle
+
+    def write_visible_at(self, visible, name, value):
+        """Write so that the core sees the value in the given cycle, or one later."""
+        start = visible - timing.AXI_WRITE_VISIBLE
+        start += start & 1
+        if any(abs(start - other) < AXI_SPACING for other in self.axi_cycles):
+            raise RuntimeError("%s: AXI slot at %d is taken" % (self.name, start))
+        self.axi_cycles.append(start)
+        self.events.append((start, "WR", (ADDRESS[name], value)))
+        return start + timing.AXI_WRITE_VISIBLE
+
+    def setup(self, cycle=8, delay=12, p0=P0, meas_var=(MEAS_VAR, MEAS_VAR),
+              proc_var=(PROC_VAR, PROC_VAR), control=0x7):
+        settings = [
+            ("NCO_STEP", NCO_STEP),
+            ("DELAY", delay | GUARD << 16),
+            ("P0", p0),
+            ("MEAS_VAR0", meas_var[0]),
+            ("MEAS_VAR1", meas_var[1]),
+            ("PROC_VAR0", proc_var[0]),
+            ("PROC_VAR1", proc_var[1]),
+            ("CONTROL", control),
+        ]
+        for name, value in settings:
+            cycle = self.write(cycle, name, value) + AXI_SPACING
+        return cycle
+
+    def read(self, cycle, name):
+        self.wanted_reads.append((cycle, name))
+
+    def read_all(self, cycle):
+        for name in END_READS:
+            self.read(cycle, name)
+
+    def run(self, events):
+        events = sorted(events, key=lambda event: event[0])
+        return pimc_model.Pimc().run(events)
+
+    def build(self, traffic_events, end):
+        """Run the model, place the reads where they are stable, and run again."""
+        base = self.events + traffic_events + [(end, "END", ())]
+        first = self.run(base)
+        reads = []
+        for cycle, name in sorted(self.wanted_reads):
+            cycle += cycle & 1
+            while True:
+                clear = all(abs(cycle - other) >= AXI_SPACING for other in self.axi_cycles)
+                stable = (name not in pimc_model.STATUS_REGISTERS or first.status_stable(
+                    name, cycle - READ_GUARD, cycle + timing.AXI_READ_SAMPLE + READ_GUARD))
+                if clear and stable:
+                    break
+                cycle += 2
+            self.axi_cycles.append(cycle)
+            reads.append((cycle, "RD", (ADDRESS[name],)))
+        last_read = max([cycle for cycle, kind, args in reads] + [0])
+        end = max(end, last_read + 4 * AXI_SPACING)
+        events = sorted(base[:-1] + reads + [(end, "END", ())], key=lambda event: event[0])
+        model = self.run(events)
+        if model.residuals[:len(first.residuals)] != first.residuals:
+            raise RuntimeError("%s: reads changed the residuals" % self.name)
+        if any(read.error for read in model.reads):
+            raise RuntimeError("%s: a read meets a core reset" % self.name)
+        values = {(read.cycle, read.address): read.value for read in model.reads}
+        final = []
+        for cycle, kind, args in events:
+            if kind == "RD":
+                args = (args[0], values[(cycle, args[0])], 0xFFFFFFFF)
+            final.append((cycle, kind, args))
+        if end > CYCLE_LIMIT:
+            raise RuntimeError("%s: %d cycles, over the limit" % (self.name, end))
+        return final, model
+
+
+def last_cycle(scenario):
+    return scenario.rx_cycles[-1] + timing.L_RX + 4
+
+
+def samples_for(cycles, start=40):
+    return (cycles - start) * traffic.CYCLES_DENOMINATOR // traffic.CYCLES_NUMERATOR
+
+
+def phase_cycle(case, scenario, after, offset):
+    """Cycle in which a write becomes visible, offset cycles after an RX valid."""
+    for r in scenario.rx_cycles:
+        if r < after:
+            continue
+        visible = r + offset
+        start = visible - timing.AXI_WRITE_VISIBLE
+        if start & 1:
+            continue
+        if any(abs(start - other) < AXI_SPACING for other in case.axi_cycles):
+            continue
+        return visible
+    raise RuntimeError("no RX valid after cycle %d" % after)
+
+
+def updates_per_branch(model):
+    return [sum(1 for update in model.updates if update[1] == b) for b in (0, 1)]
+
+
+def rails(model):
+    values = [value for cycle, residual in model.residuals for value in residual]
+    return values.count(32767), values.count(-32768)
+
+
+# Cases
+
+def case_workload():
+    case = Case("workload", 101)
+    cycle = case.setup()
+    scenario = traffic.Traffic(case.rng, samples_for(20000), delay=12, guard=GUARD,
+                               nco_step=NCO_STEP, gain_step_rate=0.02)
+    end = last_cycle(scenario)
+    case.read(cycle + 200, "SPACING")
+    case.read_all(end + 100)
+    events, model = case.build(scenario.events(), end + 100)
+    counts = updates_per_branch(model)
+    if min(counts) < 36:
+        raise RuntimeError("workload: only %d updates on a branch" % min(counts))
+    return events, model, "both branches adapting, D 12, S 2"
+
+
+def case_pairing():
+    case = Case("pairing", 102)
+    cycle = case.setup(delay=12)
+    scenario = traffic.Traffic(case.rng, samples_for(9500), delay=12, guard=GUARD,
+                               nco_step=NCO_STEP)
+    case.read(cycle + 200, "SPACING")
+
+    # Toggle cancel_en at each offset from the RX valid, with branch 0 adapting
+    start = 3600
+    for offset in range(1, 6):
+        visible = phase_cycle(case, scenario, start, offset)
+        case.write_visible_at(visible, "CONTROL", 0x2)
+        visible = phase_cycle(case, scenario, visible + 150, offset)
+        case.write_visible_at(visible, "CONTROL", 0x3)
+        start = visible + 900
+    end = last_cycle(scenario)
+    case.read_all(end + 100)
+    events, model = case.build(scenario.events(), end + 100)
+    return events, model, "cancel_en cleared and set at RX offsets 1 to 5, D 12, S 2"
+
+
+def case_overrun():
+    case = Case("overrun", 103)
+    case.setup()
+    scenario = traffic.Traffic(case.rng, samples_for(8000), delay=12, guard=GUARD,
+                               nco_step=NCO_STEP)
+    events = scenario.events()
+
+    # Early TX valid one cycle after an accepted one, with its own data
+    tx_sample = samples_for(3500)
+    early_tx = scenario.tx_cycles[tx_sample] + 1
+    events.append((early_tx, "TX", (20000, -20000, -15000, 15000)))
+
+    # Early RX valid four cycles after an accepted one
+    rx_sample = samples_for(5500)
+    early_rx = scenario.rx_cycles[rx_sample] + 4
+    events.append((early_rx, "RX", (1000, 2000, -3000, 4000, 1, 1)))
+    if early_rx in scenario.tx_cycles or early_tx in scenario.rx_cycles:
+        raise RuntimeError("overrun: early valid meets the other stream")
+
+    # Read the flags, then clear them one at a time
+    case.read(early_tx + 100, "STATUS")
+    case.read(early_rx + 100, "STATUS")
+    clear = case.write(early_rx + 150, "STATUS", 0x1)
+    case.read(clear + 20, "STATUS")
+    clear = case.write(clear + 60, "STATUS", 0x2)
+    case.read(clear + 20, "STATUS")
+    end = last_cycle(scenario)
+    case.read_all(end + 100)
+    events, model = case.build(events, end + 100)
+    return events, model, "early TX valid in cycle %d, early RX valid in cycle %d" % (
+        early_tx, early_rx)
+
+
+def case_delay():
+    case = Case("delay", 104)
+    count = samples_for(16500)
+    schedule = [(3600, 500, 500), (7800, 3, 5), (11000, 600, 500)]
+    written = [(0, 5)]
+    for cycle, value, held in schedule:
+        visible = cycle + timing.AXI_WRITE_VISIBLE
+        first_sample = next(n for n, r in enumerate(traffic.valid_cycles(42, count, 256))
+                            if r >= visible)
+        written.append((first_sample, held))
+    delay = np.zeros(count, int)
+    for (first, held), nxt in zip(written, written[1:] + [(count, 0)]):
+        delay[first:nxt[0]] = held
+    scenario = traffic.Traffic(case.rng, count, delay=delay, guard=GUARD, nco_step=NCO_STEP)
+    if scenario.rx_cycles[0] != 42:
+        raise RuntimeError("delay: RX stream moved")
+    setup_end = case.setup(delay=5)
+    case.read(setup_end, "DELAY")
+
+    # Move D while running
+    for cycle, value, held in schedule:
+        case.write_visible_at(cycle + timing.AXI_WRITE_VISIBLE, "DELAY", value | GUARD << 16)
+        case.read(cycle + 40, "DELAY")
+    end = last_cycle(scenario)
+    case.read_all(end + 100)
+    events, model = case.build(scenario.events(), end + 100)
+    return events, model, "D written as 5, 500, 3 and 600 in cycles 8, 3600, 7800 and 11000"
+
+
+def case_saturation():
+    case = Case("saturation", 105)
+    count = samples_for(16000)
+    loud_from, loud_to = samples_for(11000), samples_for(13500)
+    level = np.full(count, -12.0)
+    level[loud_from:loud_to] = LOUD_DBFS
+    weights = []
+    for branch in (0, 1):
+        values = traffic.random_weights(case.rng, 4.0)
+        values = np.clip(values.real, -3.7, 3.7) + 1j * np.clip(values.imag, -3.7, 3.7)
+        weights.append(values)
+    case.setup(p0=0x40000000)
+    scenario = traffic.Traffic(case.rng, count, delay=12, guard=GUARD, nco_step=NCO_STEP,
+                               weights=weights, tx_dbfs=level, square=True)
+    end = last_cycle(scenario)
+    case.read_all(end + 100)
+    events, model = case.build(scenario.events(), end + 100)
+    high, low = rails(model)
+    if not (high and low):
+        raise RuntimeError("saturation: residuals reach the rails %d and %d times" % (high, low))
+    note = "TX at %+.0f dBFS from sample %d to %d, residual rails %d high, %d low" % (
+        LOUD_DBFS, loud_from, loud_to, high, low)
+    return events, model, note
+
+
+def case_restart():
+    case = Case("restart", 106)
+    case.setup()
+    scenario = traffic.Traffic(case.rng, samples_for(16000), delay=12, guard=GUARD,
+                               nco_step=NCO_STEP)
+    end = last_cycle(scenario)
+    traffic_events = scenario.events()
+
+    def jobs_now():
+        events = case.events + traffic_events + [(end, "END", ())]
+        return case.run(events)
+
+    # Clear and set adapt_en0 while branch 0 takes process noise, with a new P0
+    model = jobs_now()
+    noise_start = next(c for c, kind, branch in model.jobs if kind == "noise" and branch == 0)
+    visible = case.write_visible_at(noise_start + 100, "CONTROL", 0x5)
+    case.write(visible + 8, "P0", 0x0C000000)
+    visible = case.write_visible_at(visible + 32, "CONTROL", 0x7)
+    case.read(visible + 20, "STATUS")
+
+    # Clear and set adapt_en1 inside one measurement update, before its residual
+    model = jobs_now()
+    update_start = next(c for c, kind, branch in model.jobs
+                        if kind == "mu" and branch == 1 and c > visible + 600)
+    visible = case.write_visible_at(update_start + 5, "CONTROL", 0x3)
+    visible = case.write_visible_at(visible + 16, "CONTROL", 0x7)
+
+    # Clear adapt_en0 after a committing residual but before the weights are written
+    model = jobs_now()
+    update = next(u for u in model.updates if u[1] == 0 and u[3] > visible + 600)
+    clear_at = update[3] + 10
+    if clear_at >= update[0]:
+        raise RuntimeError("restart: no cycle between residual and weight write")
+    visible = case.write_visible_at(clear_at, "CONTROL", 0x5)
+    case.write(visible + 8, "P0", 0x30000000)
+    visible = case.write_visible_at(visible + 40, "CONTROL", 0x7)
+    case.read(visible + 20, "STATUS")
+    case.read_all(end + 100)
+    events, model = case.build(traffic_events, end + 100)
+    return events, model, "adapt_en toggled during process noise and measurement updates"
+
+
+def case_silent():
+    case = Case("silent", 107)
+    cycle = case.setup(meas_var=(0, MEAS_VAR))
+    scenario = traffic.Traffic(case.rng, samples_for(16000), delay=12, guard=GUARD,
+                               nco_step=NCO_STEP, silent_branch=1)
+    end = last_cycle(scenario)
+    case.read(cycle + 100, "MEAS_VAR0")
+    case.read_all(end + 100)
+    events, model = case.build(scenario.events(), end + 100)
+    counts = updates_per_branch(model)
+    if min(counts) < 2 * pimc_model.UPDATE_PERIOD:
+        raise RuntimeError("silent: only %d updates on a branch" % min(counts))
+    return events, model, "TX branch 1 silent, MEAS_VAR0 written as 0"
+
+
+CASES = {
+    "workload": case_workload,
+    "pairing": case_pairing,
+    "overrun": case_overrun,
+    "delay": case_delay,
+    "saturation": case_saturation,
+    "restart": case_restart,
+    "silent": case_silent,
+}
+
+
+def main(names):
+    os.makedirs(OUTPUT, exist_ok=True)
+    for name in names or CASES:
+        events, model, note = CASES[name]()
+        traffic.write_case(OUTPUT, name, events, model.residuals, note)
+
+        # Check the written files against a fresh run of the model
+        again = pimc_model.run_events(pimc_model.read_stim(os.path.join(OUTPUT, name + ".stim")))
+        with open(os.path.join(OUTPUT, name + ".exp")) as expected:
+            lines = [tuple(int(f) for f in line.split()) for line in expected
+                     if not line.startswith("#")]
+        if lines != [value for cycle, value in again.residuals]:
+            print("%s: written case does not match the model" % name)
+            return 1
+        counts = updates_per_branch(model)
+        high, low = rails(model)
+        print("%-10s %6d cycles  %5d residuals  updates %d/%d  rails %d/%d  %s"
+              % (name, events[-1][0], len(model.residuals), counts[0], counts[1],
+                 high, low, note))
+    size = sum(os.path.getsize(os.path.join(OUTPUT, f)) for f in os.listdir(OUTPUT))
+    print("tests/cases holds %d bytes" % size)
+    if size > DIRECTORY_LIMIT:
+        print("tests/cases is over %d bytes" % DIRECTORY_LIMIT)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
