@@ -7,48 +7,48 @@ formats and the processing rules are in ``specification.rst``.
 Ports
 -----
 
-=====================  =====  =====  ====================================================
-port                   dir    bits   function
-=====================  =====  =====  ====================================================
-``clk``                in     1      core clock, 78.75 MHz
-``axi_clk``            in     1      AXI4-Lite clock, ``clk`` divided by 2, in phase
-``rst_n``              in     1      core reset, active low
-``axi_rst_n``          in     1      AXI4-Lite reset, active low
-``tx_valid``           in     1      TX sample strobe, both branches
-``tx_i0``, ``tx_q0``   in     16     TX branch 0 sample, s16.15
-``tx_i1``, ``tx_q1``   in     16     TX branch 1 sample, s16.15
-``rx_valid``           in     1      RX sample strobe, both branches
-``rx_i0``, ``rx_q0``   in     16     RX branch 0 sample, s16.15
-``rx_gain_step0``      in     1      RX branch 0 gain-step flag of this sample
-``rx_i1``, ``rx_q1``   in     16     RX branch 1 sample, s16.15
-``rx_gain_step1``      in     1      RX branch 1 gain-step flag of this sample
-``res_valid``          out    1      residual strobe, both branches
-``res_i0``, ``res_q0`` out    16     residual of branch 0, s16.15
-``res_i1``, ``res_q1`` out    16     residual of branch 1, s16.15
-``s_axi_awvalid``      in     1      AXI4-Lite write address channel
-``s_axi_awready``      out    1
-``s_axi_awaddr``       in     12
-``s_axi_awprot``       in     3      ignored
-``s_axi_wvalid``       in     1      AXI4-Lite write data channel
-``s_axi_wready``       out    1
-``s_axi_wdata``        in     32
-``s_axi_wstrb``        in     4
-``s_axi_bvalid``       out    1      AXI4-Lite write response channel
-``s_axi_bready``       in     1
-``s_axi_bresp``        out    2
-``s_axi_arvalid``      in     1      AXI4-Lite read address channel
-``s_axi_arready``      out    1
-``s_axi_araddr``       in     12
-``s_axi_arprot``       in     3      ignored
-``s_axi_rvalid``       out    1      AXI4-Lite read data channel
-``s_axi_rready``       in     1
-``s_axi_rdata``        out    32
-``s_axi_rresp``        out    2
-``scan_en``            in     1      scan shift enable, also the clock gates' test enable
-``test_mode``          in     1      bypasses both reset synchronizers
-``scan_in``            in     16     scan chain inputs
-``scan_out``           out    16     scan chain outputs
-=====================  =====  =====  ====================================================
+==========================  =====  ============================  ====================================================
+port                        dir    bits                          function
+==========================  =====  ============================  ====================================================
+``clk``                     in     1                             core clock, 78.75 MHz
+``axi_clk``                 in     1                             AXI4-Lite clock, ``clk`` divided by 2, in phase
+``rst_n``                   in     1                             core reset, active low
+``axi_rst_n``               in     1                             AXI4-Lite reset, active low
+``tx_valid``                in     1                             TX sample strobe, both branches
+``tx_i0``, ``tx_q0``        in     16                            TX branch 0 sample, s16.15
+``tx_i1``, ``tx_q1``        in     16                            TX branch 1 sample, s16.15
+``rx_valid``                in     1                             RX sample strobe, both branches
+``rx_i0``, ``rx_q0``        in     16                            RX branch 0 sample, s16.15
+``rx_gain_step0``           in     1                             RX branch 0 gain-step flag of this sample
+``rx_i1``, ``rx_q1``        in     16                            RX branch 1 sample, s16.15
+``rx_gain_step1``           in     1                             RX branch 1 gain-step flag of this sample
+``res_valid``               out    1                             residual strobe, both branches
+``res_i0``, ``res_q0`` out  16     residual of branch 0, s16.15
+``res_i1``, ``res_q1`` out  16     residual of branch 1, s16.15
+``s_axi_awvalid``           in     1                             AXI4-Lite write address channel
+``s_axi_awready``           out    1
+``s_axi_awaddr``            in     12
+``s_axi_awprot``            in     3                             ignored
+``s_axi_wvalid``            in     1                             AXI4-Lite write data channel
+``s_axi_wready``            out    1
+``s_axi_wdata``             in     32
+``s_axi_wstrb``             in     4
+``s_axi_bvalid``            out    1                             AXI4-Lite write response channel
+``s_axi_bready``            in     1
+``s_axi_bresp``             out    2
+``s_axi_arvalid``           in     1                             AXI4-Lite read address channel
+``s_axi_arready``           out    1
+``s_axi_araddr``            in     12
+``s_axi_arprot``            in     3                             ignored
+``s_axi_rvalid``            out    1                             AXI4-Lite read data channel
+``s_axi_rready``            in     1
+``s_axi_rdata``             out    32
+``s_axi_rresp``             out    2
+``scan_en``                 in     1                             scan shift enable, also the clock gates' test enable
+``test_mode``               in     1                             bypasses both reset synchronizers
+``scan_in``                 in     16                            scan chain inputs
+``scan_out``                out    16                            scan chain outputs
+==========================  =====  ============================  ====================================================
 
 All inputs are sampled at the rising edge of their clock: the ``tx_``,
 ``rx_`` and test ports on ``clk``, the ``s_axi_`` ports on ``axi_clk``.
@@ -69,7 +69,7 @@ offset   name              type  reset        fields
 0x000    ``ID``            RO    0x50494D43   block identifier
 0x004    ``CONTROL``       RW    0            [0] ``cancel_en``, [1] ``adapt_en0``,
                                               [2] ``adapt_en1``
-0x008    ``DELAY``         RW    5            [8:0] D (held to 5 .. 500 as written),
+0x008    ``DELAY``         RW    5            [8:0] D (written [15:0] held to 5 .. 500),
                                               [19:16] S
 0x00C    ``NCO_STEP``      RW    0            phase step per TX sample, 2^32 per turn
 0x010    ``P0``            RW    0x01000000   initial weight variance, unit 2^-34
@@ -93,7 +93,8 @@ offset   name              type  reset        fields
 0x05C    ``RX_COUNT``      RO    0            accepted RX samples
 =======  ================  ====  ===========  ========================================
 
-The counters are 32 bits and wrap.
+The counters are 32 bits and wrap, except ``UPDATE_LAT``, which counts 16 bits
+and saturates.
 
 Ordering and collisions
 -----------------------
@@ -108,8 +109,8 @@ setting written during an update               the engine reads ``MEAS_VARr`` at
                                                the start of each process-noise update and
                                                ``P0`` at the start of each initialization;
                                                an update in flight keeps what it read
-``DELAY`` written while running                a new pairing is set at the next accepted RX
-                                               sample
+``DELAY`` written while running                a new pairing is set at the first accepted RX
+                                               sample 11 or more cycles after the write
 window read and write of one entry             cannot occur, because D is at least 5
 ``tx_valid`` and ``rx_valid`` in one cycle     both are accepted; with S = 0 that TX sample
                                                counts as arrived for the pairing
@@ -119,3 +120,90 @@ status read while its counter moves            the value held at the sampling ``
 ``STATUS`` flag cleared in the cycle of a      the new event wins and the flag stays set
 new event
 =============================================  ============================================
+
+Timing at the ports
+-------------------
+
+Cycle c is the ``clk`` cycle that starts at rising edge c, and an input that
+you hold in cycle c is sampled at edge c+1. An AXI4-Lite handshake takes place
+at an ``axi_clk`` rising edge E, which is also a ``clk`` edge, so E names both
+the edge and the ``clk`` cycle that it starts.
+
+===============================================  ===============================================
+from                                             to
+===============================================  ===============================================
+``tx_valid`` in cycle t                          the sample's window write is presented in cycle
+                                                 t+12 and can be read from cycle t+13
+``rx_valid`` in cycle r                          ``res_valid`` and the residual in cycle r+8
+write handshake at E                             the core uses the new setting from cycle E on.
+                                                 An RX sample with ``rx_valid`` in cycle E-1 or
+                                                 later sees the new ``CONTROL`` and ``DELAY``,
+                                                 and a TX sample with ``tx_valid`` in cycle E or
+                                                 later reads the new ``NCO_STEP``.
+``STATUS`` or ``SPACING`` write at E             the register clears at edge E+1, and an event
+                                                 that sets it at the same edge wins
+``DELAY`` write at E                             RX samples with ``rx_valid`` in cycles E-1 to
+                                                 E+10 set no pairing and pass uncancelled. The
+                                                 first RX sample from cycle E+11 on pairs with
+                                                 the new D and S.
+read handshake at E                              status values as they stand in cycle E-1, so an
+                                                 RX or TX sample with its valid in cycle c is
+                                                 counted in reads from E = c+3 on
+handshake at E                                   ``bvalid`` or ``rvalid`` from cycle E, held
+                                                 until ``bready`` or ``rready`` is seen high at
+                                                 an ``axi_clk`` edge
+===============================================  ===============================================
+
+``res_i0`` to ``res_q1`` change only in a cycle in which ``res_valid`` is 1 and
+hold their value between residuals. A valid that comes fewer than 5 cycles
+after the last accepted valid of its stream is dropped, as the specification
+states. The slave takes AW and W in either order or together, holds one of
+each, performs the write when it has both and accepts no further write until
+``bvalid`` has been taken. It accepts one read at a time and samples the
+register at the AR handshake.
+
+Resets at the ports
+-------------------
+
+Each reset is sampled at the rising edges of its own clock and acts two of
+those edges later, through its synchronizer.
+
+For ``rst_n``, let A be the first ``clk`` edge that samples it low and B the
+first edge that samples it high again. The core is cleared at edge A+1 and
+leaves reset at edge B+1.
+
+================================  ==================================================
+item                              behaviour
+================================  ==================================================
+``tx_valid``, ``rx_valid``        refused in cycles A to B; taken again from cycle
+                                  B+1
+samples in flight                 dropped at edge A+1 without a residual, so the last
+                                  residual can leave in cycle A
+``res_valid``                     0 from cycle A+1, and the first residual after
+                                  the reset leaves in cycle B+9 at the earliest
+status registers (0x040 to        a read or write whose handshake is at an
+0x05C)                            ``axi_clk`` edge E with A+2 <= E <= B+1 gets
+                                  SLVERR, and a read returns 0 and a write does
+                                  nothing
+settings and ``ID``               readable and writable as usual
+================================  ==================================================
+
+For ``axi_rst_n``, let A' be the first ``axi_clk`` edge that samples it low and
+B' the first that samples it high again, and let A'+1 and B'+1 be the
+``axi_clk`` edges after them.
+
+================================  ==================================================
+item                              behaviour
+================================  ==================================================
+``s_axi_*ready``                  0 from edge A'+1 until edge B'+1, so the first
+                                  handshake after the reset is at edge B'+2
+transfer at edge A'+1             the handshake completes, because ready was still
+                                  1 before the edge, but the transfer is cleared
+                                  with the slave and gets no response
+``s_axi_bvalid``, ``rvalid``      0 from edge A'+1
+settings                          back to their reset values at edge A'+1, and the
+                                  core sees the enables fall in that ``clk`` cycle
+core status and samples           not affected
+================================  ==================================================
+
+When both resets are asserted together, each follows its own table.

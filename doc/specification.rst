@@ -106,9 +106,13 @@ TX sample n (accepted valids numbered from 0 after the core reset) carries
 NCO
 ~~~
 
-A 32-bit phase ``ph`` is 0 after the core reset. TX sample n is rotated by
-``ph(n)``, and then ``ph(n+1) = ph(n) + NCO_STEP`` modulo 2^32. The step
-register is read at each accepted TX sample.
+A 32-bit phase ``ph`` rotates TX sample n (accepted valids numbered from 0
+after the core reset). ``ph(0) = ph(1) = 0``, and
+``ph(n+2) = ph(n+1) + step(n)`` modulo 2^32, where ``step(n)`` is
+``NCO_STEP`` as read in the ``tx_valid`` cycle of sample n. The step thus
+takes effect one sample later than it is read. This gives the CORDIC a whole
+sample interval per phase at one iteration per cycle, and with a constant
+step it only adds a fixed phase offset, which the weights absorb.
 
 Cosine and sine come from a 16-iteration CORDIC in rotation mode:
 
@@ -157,8 +161,9 @@ sample m0 is ``base(m0) = np - D``, and each later RX sample advances it by
 one: ``base(m) = base(m0) + (m - m0)``. Tap ``tau`` of term t for sample m is
 entry ``base(m) - tau`` of bank t.
 
-D and S come from the ``DELAY`` register. D is held between 5 and 500
-(a smaller written value is raised to 5, a larger one lowered to 500). With
+D and S come from the ``DELAY`` register. D is written as a 16-bit value
+and held between 5 and 500 (a smaller written value is raised to 5, a larger
+one lowered to 500). With
 the write latency of 12 cycles and valids 5 or 6 cycles apart in both
 streams, D = 5 leaves at least one sample of margin between the write of an
 entry and its first read. Because of this, a read never meets a write of the
@@ -171,6 +176,11 @@ A window entry reads as zero unless it was written after the latest rise of
 ``cancel_en``. With W the number of TX samples accepted since that rise
 (saturating at 512) and ``n_new`` the newest of them, entry x is valid when
 ``0 <= n_new - x < W``.
+
+A pairing is pending from its event until an RX sample takes it, and RX
+samples while it is pending pass uncancelled. After a ``DELAY`` write the
+window rebuilds the taps of the first sample for the new D and S, so RX
+samples in the 12 cycles from the write's handshake do not take the pairing.
 
 The pairing sample m0 passes uncancelled (its residual is ``sat16(rx)``) and
 starts no update. Every later sample up to the next pairing is cancelled.
@@ -191,10 +201,10 @@ Otherwise ``est = 0``. The residual saturates at -32768 and +32767.
 The estimate of sample m+1 depends only on the basis and the weights, so it
 is computed during the interval after sample m. The MAC array latches both
 branches' broadcast weights at the estimate start of each sample
-(``est_start``), which lies a fixed number of cycles after the previous
-``rx_valid``. All of a branch's weights change together there and never
-during an estimate. The residual of an RX sample leaves ``L_RX`` cycles after
-its ``rx_valid``, with ``L_RX`` fixed and at most 10.
+(``est_start``), two cycles after the previous ``rx_valid``. All of a branch's weights change together there and never
+during an estimate. The residual of an RX sample leaves 8 cycles after its
+``rx_valid`` (``L_RX``), whatever the spacing of the samples, and the
+innovation reaches the engine in the same cycle.
 
 Kalman engine
 -------------
@@ -220,7 +230,7 @@ Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``rsqrt(A)`` takes an unsigned 40-bit integer A and returns a mantissa M
-(18 bits, value M/2^16 in (1, 2]) and a shift k so that
+(17 bits, value M/2^16 in [1, 2)) and a shift k so that
 ``1/sqrt(A) ~= M * 2^(k - 36)``.
 
 1. If A is 0, return ``M = 131071``, ``k = 19`` and set the sticky
@@ -338,12 +348,45 @@ or a process-noise update.
   and the turn stays.
 * New weights are adopted at the first ``est_start`` after the update has
   written them.
-* Clearing ``adapt_en`` cancels the running job of that branch without
-  commit. The branch keeps its last committed weights, which the MAC array
-  goes on applying.
+* Clearing ``adapt_en`` cancels an uncommitted measurement update of that
+  branch. A running initialization or process-noise update runs on. The
+  branch keeps its last committed weights, which the MAC array goes on
+  applying. A measurement update starts only when ``adapt_en`` of its branch
+  has been set for at least two cycles.
+* An initialization drops the branch's new weights that still wait for
+  adoption, and the broadcast weights of both branches are 0 after reset.
+* The cap flags compare each row sum of the factor with the ``p0`` taken at
+  the branch's last initialization. They are formed at the start of each
+  process-noise update, which gives the same flags as sums kept during the
+  measurement updates.
 
-Every job has a fixed duration, given in the latency table below, so that the
-model reproduces the schedule from the valid cycles.
+Every job has a fixed duration, so that the model reproduces the schedule
+from the valid cycles. With E the ``est_start`` cycle of a measurement
+update, X the cycle in which another job starts, C the cycle of a
+cancellation and NE = N(N+1)/2:
+
+=========================================  =====================================
+event                                      cycle
+=========================================  =====================================
+measurement update busy                    E+1 to E+NE+N+30 (E+75 at N = 8)
+its residual accepted (matching tag)       E+1 to E+NE+23, else it is cancelled
+new weights adopted                        first ``est_start`` at or after
+                                           E+NE+N+31
+process-noise update idle again            X+NE+16 + sum over uncapped axes i
+                                           of (20i-3), or X+NE+8 if all are
+                                           capped (X+748 at N = 8, none capped)
+initialization idle again                  X+NE+18
+engine idle after a cancellation           C+1
+first initializations after reset          branch 0 at the engine's first
+                                           cycle, branch 1 at NE+18
+=========================================  =====================================
+
+At 8 weights the innovation reaches new weights in the MAC array within 64
+cycles, and with both branches adapting and samples every 5.127 cycles each
+branch commits about 310,000 updates per second. The serial schedule meets
+300,000 updates per second only up to 8 weights (273,000 at 9 and 233,000
+at 10, from the engine's own simulation), so 9 and 10 weights need the
+interleaved process-noise schedule of the plan.
 
 Gain-step flags
 ~~~~~~~~~~~~~~~
@@ -362,22 +405,22 @@ edge, so assertion and release both happen at that clock's edge, and every
 other register sees only the synchronizer's output. In ``test_mode`` the
 synchronizer passes the port straight through for scan.
 
-================  ===========  =================================================
-reset             minimum      effect
-================  ===========  =================================================
-``rst_n``         4 ``clk``    Core logic, window pointers, pairing, engine
-                  cycles       and every status counter and flag. The
-                               settings keep their values. Factors are
-                               initialized after release. No TX or RX
-                               sample is taken and ``res_valid`` stays 0.
-``axi_rst_n``     4 ``axi_clk``  The AXI4-Lite slave and all settings return
-                  cycles       to their reset values, which clears every
-                               enable. The core sees the enables fall at an
-                               ``axi_clk`` edge and cancels as described
-                               above. No AXI transfer is accepted.
-both              4 ``axi_clk``  Both of the above.
-                  cycles
-================  ===========  =================================================
+=============  =================  ===============================================
+reset          minimum            effect
+=============  =================  ===============================================
+``rst_n``      4 ``clk`` cycles   Core logic, window pointers, pairing, engine
+                                  and every status counter and flag. The
+                                  settings keep their values. Factors are
+                                  initialized after release. No TX or RX sample
+                                  is taken and ``res_valid`` stays 0.
+``axi_rst_n``  4 ``axi_clk``      The AXI4-Lite slave and all settings return to
+               cycles             their reset values, which clears every enable.
+                                  The core sees the enables fall at an
+                                  ``axi_clk`` edge and cancels as described
+                                  above. No AXI transfer is accepted.
+both           4 ``axi_clk``      Both of the above.
+               cycles
+=============  =================  ===============================================
 
 The minimum lengths cover the two synchronizer flops and one cycle of margin
 for the registers that they clear. The cycles around each edge in which a
