@@ -155,7 +155,10 @@ handshake at E                                   ``bvalid`` or ``rvalid`` from c
 ===============================================  ===============================================
 
 ``res_i0`` to ``res_q1`` change only in a cycle in which ``res_valid`` is 1 and
-hold their value between residuals. A valid that comes fewer than 5 cycles
+hold their value between residuals, with one exception. At edge A+1 of a core
+reset (see below) they can take the residual that the reset drops, while
+``res_valid`` is 0, because the reset reaches the valid and the data registers
+at the same edge. A receiver must therefore read them only with ``res_valid``. A valid that comes fewer than 5 cycles
 after the last accepted valid of its stream is dropped, as the specification
 states. The slave takes AW and W in either order or together, holds one of
 each, performs the write when it has both and accepts no further write until

@@ -17,6 +17,7 @@ GUARD = 2
 P0 = 0x10000000
 MEAS_VAR = 0x00000400
 PROC_VAR = 0x00000100
+CAPPED_PROC_VAR = 0x00010000
 CYCLE_LIMIT = 25000
 DIRECTORY_LIMIT = 3 * 1024 * 1024
 
@@ -235,9 +236,9 @@ def case_delay():
     schedule = [(3600, 500, 500), (7800, 3, 5), (11000, 600, 500)]
     written = [(0, 5)]
     for cycle, value, held in schedule:
-        visible = cycle + timing.AXI_WRITE_VISIBLE
+        paired = cycle + timing.AXI_WRITE_VISIBLE + timing.DELAY_BLOCK - timing.INPUT_STAGE
         first_sample = next(n for n, r in enumerate(traffic.valid_cycles(42, count, 256))
-                            if r >= visible)
+                            if r >= paired)
         written.append((first_sample, held))
     delay = np.zeros(count, int)
     for (first, held), nxt in zip(written, written[1:] + [(count, 0)]):
@@ -327,7 +328,7 @@ def case_restart():
 
 def case_silent():
     case = Case("silent", 107)
-    cycle = case.setup(meas_var=(0, MEAS_VAR))
+    cycle = case.setup(meas_var=(0, MEAS_VAR), proc_var=(CAPPED_PROC_VAR, CAPPED_PROC_VAR))
     scenario = traffic.Traffic(case.rng, samples_for(16000), delay=12, guard=GUARD,
                                nco_step=NCO_STEP, silent_branch=1)
     end = last_cycle(scenario)
@@ -337,7 +338,12 @@ def case_silent():
     counts = updates_per_branch(model)
     if min(counts) < 2 * pimc_model.UPDATE_PERIOD:
         raise RuntimeError("silent: only %d updates on a branch" % min(counts))
-    return events, model, "TX branch 1 silent, MEAS_VAR0 written as 0"
+    capped = sum(1 for cycle, branch, axes in model.noise_rounds
+                 if len(axes) < pimc_model.NUM_WEIGHTS)
+    if not capped:
+        raise RuntimeError("silent: no process-noise update meets a cap")
+    return events, model, "TX branch 1 silent, MEAS_VAR0 written as 0, %d of %d " \
+        "process-noise updates capped" % (capped, len(model.noise_rounds))
 
 
 CASES = {

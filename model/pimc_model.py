@@ -1,5 +1,6 @@
 # Boaster-PIMC reference model
 
+import bisect
 import heapq
 import math
 import sys
@@ -339,6 +340,15 @@ def rank_one(U, i, sigma, flags=None):
     return new_U
 
 
+def row_caps(U, p0, num_weights=NUM_WEIGHTS):
+    """Cap flags: each row sum of |U|^2 (codes) against p0."""
+    caps = []
+    for i in range(1, num_weights + 1):
+        total = sum(U[(i, j)][0] ** 2 + U[(i, j)][1] ** 2 for j in range(i, num_weights + 1))
+        caps.append(total >= p0)
+    return caps
+
+
 def process_noise(U, caps, q, flags=None):
     """Rank-one updates of every axis whose cap flag is clear.
 
@@ -387,6 +397,7 @@ SETTING_RESET = {
 }
 STATUS_REGISTERS = ("STATUS", "SPACING", "GAIN_STEP0", "GAIN_STEP1",
                     "UPDATES0", "UPDATES1", "UPDATE_LAT", "RX_COUNT")
+STATUS_ADDRESSES = tuple(ADDRESS[name] for name in STATUS_REGISTERS)
 
 DELAY_MIN = 5
 DELAY_MAX = 500
@@ -425,35 +436,58 @@ class ModelError(Exception):
 
 
 class Job:
-    def __init__(self, kind, branch, start):
+    def __init__(self, kind, branch, start, last):
         self.kind = kind
         self.branch = branch
         self.start = start
-        self.aborted = False
+        self.last = last
+        self.matched = False
+        self.commit_cycle = None
         self.sample = None
         self.result = None
         self.residual_cycle = None
 
 
 class Read:
-    def __init__(self, cycle, address):
+    def __init__(self, cycle, address, handshake):
         self.cycle = cycle
         self.address = address
+        self.handshake = handshake
+        self.sample_cycle = handshake - 1
         self.value = None
         self.error = False
-        self.sample_cycle = cycle
+
+
+class SettingHistory:
+    """Values of one setting as the core sees them, cycle by cycle."""
+
+    def __init__(self, value):
+        self.cycles = [-(1 << 40)]
+        self.values = [value]
+
+    def change(self, cycle, value):
+        index = bisect.bisect_right(self.cycles, cycle)
+        self.cycles.insert(index, cycle)
+        self.values.insert(index, value)
+
+    def at(self, cycle):
+        return self.values[bisect.bisect_right(self.cycles, cycle) - 1]
 
 
 class Pimc:
     """Cycle model of the block, driven by the events of a .stim file.
 
-    Events are (cycle, kind, args) tuples with the kinds and argument
-    order of the .stim format: TX, RX, WR, RD, RSTCORE, RSTAXI and END.
+    Events are (cycle, kind, args) tuples with the kinds and argument order
+    of the .stim format: TX, RX, WR, RD, RSTCORE, RSTAXI and END. The work
+    of cycle c sees the registers as they stand in cycle c, and what it
+    changes is seen from cycle c+1.
     """
 
     def __init__(self, num_weights=NUM_WEIGHTS, track_status=True, keep_samples=True):
         self.num_weights = num_weights
+        self.entries = num_weights * (num_weights + 1) // 2
         self.taps = taps(num_weights)
+        self.split = TAP_SPLIT[num_weights]
         self.track_status = track_status
         self.keep_samples = keep_samples
         self.commit_hook = None
@@ -466,14 +500,17 @@ class Pimc:
         self.updates = []
         self.samples = []
         self.jobs = []
+        self.noise_rounds = []
         self.status_history = []
         self.axi_regs = dict(SETTING_RESET)
-        self.setting = dict(SETTING_RESET)
-        self.axi_ready_from = 2 * timing.RESET_SYNC_STAGES
+        self.setting = {name: SettingHistory(value) for name, value in SETTING_RESET.items()}
+        self.axi_blocked = (-(1 << 40), 2 * timing.RESET_SYNC_STAGES)
+        self.refused = [(-(1 << 40), timing.RESET_SYNC_STAGES - 1)]
         self.core_in_reset = True
-        self.control_seen = 0
         self._reset_core_state()
         self._schedule(timing.RESET_SYNC_STAGES, "core_release", None, core=False)
+
+    # Event queue
 
     def _schedule(self, cycle, kind, payload, core=True):
         if cycle < self.cycle:
@@ -483,43 +520,55 @@ class Pimc:
             heapq.heappush(self.heap, cycle)
         self.queue[cycle].setdefault(kind, []).append((payload, self.epoch if core else None))
 
-    def _take(self, cycle, kinds):
+    def _take(self, cycle, kind):
         entries = self.queue.get(cycle)
         if not entries:
             return []
-        taken = []
-        for kind in kinds:
-            for payload, epoch in entries.pop(kind, ()):
-                if epoch is None or epoch == self.epoch:
-                    taken.append((kind, payload))
-        return taken
+        return [payload for payload, epoch in entries.pop(kind, ())
+                if epoch is None or epoch == self.epoch]
 
     def _reset_core_state(self):
         n = self.num_weights
+        self.release_cycle = None
+
+        # Streams and window
         self.tx_count = 0
-        self.tx_cycle = {}
+        self.tx_valid_cycle = {}
+        self.tx_valid_cycles = []
         self.basis = {}
         self.phase = 0
-        self.last_tx = None
-        self.last_rx = None
+        self.phase_ahead = 0
+        self.last_tx_accept = None
+        self.last_rx_accept = None
         self.rx_count = 0
+        self.first_index = [(-(1 << 40), 0)]
+        self.pending = True
+        self.block_last = None
         self.base = None
-        self.pairing_request = True
-        self.fill_first = 0
+        self.tap_entries = None
+        self.tap0_read = None
         self.next_estimate = None
         self.rx_record = {}
+        self.events_now = set()
+        self.residual_now = None
+
+        # Engine
         self.weights = [[(0, 0)] * n for _ in range(2)]
-        self.factor = [initial_factor(self.setting["P0"], n) for _ in range(2)]
+        self.factor = [initial_factor(0, n) for _ in range(2)]
         self.bank = [0, 0]
         self.update_count = [0, 0]
         self.caps = [[False] * n for _ in range(2)]
-        self.p0 = [self.setting["P0"]] * 2
-        self.pending_init = [False, False]
-        self.pending_noise = [False, False]
+        self.p0 = [0, 0]
+        self.init_pending = [True, True]
+        self.noise_pending = [False, False]
+        self.weights_new = [False, False]
         self.job = None
+        self.free_from = None
         self.turn = 0
-        self.broadcast = [None, None]
         self.mac_weights = [[(0, 0)] * n for _ in range(2)]
+        self.latency = None
+
+        # Status
         self.tx_overrun = False
         self.rx_overrun = False
         self.rsqrt_zero = False
@@ -534,7 +583,8 @@ class Pimc:
 
     def status_value(self, name):
         if name == "STATUS":
-            busy = any(self.pending_init) or (self.job is not None and self.job.kind == "init")
+            running_init = self.job is not None and self.job.kind == "init"
+            busy = any(self.init_pending) or running_init
             return (int(self.tx_overrun) | int(self.rx_overrun) << 1
                     | int(self.rsqrt_zero) << 2 | int(busy) << 8)
         if name == "SPACING":
@@ -555,7 +605,7 @@ class Pimc:
         index = STATUS_REGISTERS.index(name)
         before = None
         for cycle, snapshot in self.status_history:
-            if cycle < first:
+            if cycle <= first:
                 before = snapshot[index]
             elif cycle <= last:
                 if before is not None and snapshot[index] != before:
@@ -563,11 +613,30 @@ class Pimc:
                 before = snapshot[index]
         return True
 
-    def adapt_enabled(self, branch):
-        return bool(self.setting["CONTROL"] >> (branch + 1) & 1)
+    def register_value(self, address, cycle):
+        name = REGISTER_AT.get(address)
+        if name is None:
+            return 0
+        if name == "ID":
+            return ID_VALUE
+        if name in SETTING_RESET:
+            return self.setting[name].at(cycle)
+        return self.status_value(name)
 
-    def cancel_enabled(self):
-        return bool(self.setting["CONTROL"] & 1)
+    def setting_at(self, name, cycle):
+        return self.setting[name].at(cycle)
+
+    def adapt_enabled(self, branch, cycle):
+        return bool(self.setting_at("CONTROL", cycle) >> (branch + 1) & 1)
+
+    def adapt_before(self, branch, cycle):
+        """The engine's copy of adapt_en from the cycle before, 1 after a reset."""
+        if cycle == self.release_cycle:
+            return True
+        return self.adapt_enabled(branch, cycle - 1)
+
+    def cancel_enabled(self, cycle):
+        return bool(self.setting_at("CONTROL", cycle) & 1)
 
     # Driver
 
@@ -595,151 +664,129 @@ class Pimc:
 
     def _process(self, cycle, stim):
         # Resets
-        for kind, payload in self._take(cycle, ("core_assert", "core_release",
-                                                "axi_assert")):
-            getattr(self, "_" + kind)(cycle, payload)
-        for event in stim:
-            if event[1] == "RSTCORE":
-                self._schedule(cycle + timing.RESET_SYNC_STAGES - 1, "core_assert",
-                               cycle + event[2][0] + timing.RESET_SYNC_STAGES, core=False)
-            elif event[1] == "RSTAXI":
-                self._schedule(cycle + 2 * timing.RESET_SYNC_STAGES, "axi_assert",
-                               cycle + 2 * (event[2][0] + timing.RESET_SYNC_STAGES),
-                               core=False)
-
-        # AXI transfers, reads ahead of writes
-        transfers = [event for event in stim if event[1] in ("RD", "WR")]
-        transfers += [payload for kind, payload in self._take(cycle, ("axi_held",))]
-        for event in sorted(transfers, key=lambda event: event[1] != "RD"):
-            if cycle < self.axi_ready_from:
-                self._schedule(self.axi_ready_from, "axi_held", event, core=False)
-            else:
-                self._axi_transfer(cycle, event)
-
-        # Settings and status writes reach the core
-        for kind, payload in self._take(cycle, ("setting", "status_write")):
-            if kind == "setting":
-                self._setting_visible(cycle, *payload)
-            elif not self.core_in_reset:
-                self._status_write(cycle, payload)
-
-        # Engine writes
-        for kind, payload in self._take(cycle, ("job_weights", "job_end")):
-            if payload is self.job and (kind == "job_end" or not payload.aborted):
-                getattr(self, "_" + kind)(cycle, payload)
-
-        # Sample streams
-        if not self.core_in_reset:
-            for event in stim:
-                if event[1] == "TX":
-                    self._tx(cycle, event[2])
-            for event in stim:
-                if event[1] == "RX":
-                    self._rx(cycle, event[2])
-        for kind, payload in self._take(cycle, ("residual",)):
-            self._residual(cycle, payload)
-
-        # Estimate start and engine scheduling
-        est_start = bool(self._take(cycle, ("est_start",)))
-        if est_start:
-            self._est_start(cycle)
-        if not self.core_in_reset:
-            self._engine_start(cycle, est_start)
-
-        # Status sampling and reset clear
-        for kind, payload in self._take(cycle, ("read_status",)):
-            payload.value = self.register_value(payload.address)
-            payload.error = self.core_in_reset
-        if self._take(cycle, ("core_wipe",)):
+        if self._take(cycle, "core_wipe"):
             self.epoch += 1
             self._reset_core_state()
+            self.core_in_reset = True
+        if self._take(cycle, "core_release"):
+            self.core_in_reset = False
+            self.release_cycle = cycle
+            if self.cancel_enabled(cycle):
+                self.events_now.add("rise")
+                self._rise(cycle)
+        for event in stim:
+            if event[1] == "RSTCORE":
+                self._core_reset(cycle, event[2][0])
+            elif event[1] == "RSTAXI":
+                self._axi_reset(cycle, event[2][0])
+
+        # Sample status for reads, before the changes of this cycle
+        for read in self._take(cycle, "read_status"):
+            read.value = self.register_value(read.address, cycle)
+            read.error = self.core_in_reset and read.address in STATUS_ADDRESSES
+
+        # AXI transfers raised in this cycle
+        for event in stim:
+            if event[1] in ("RD", "WR"):
+                self._axi_transfer(cycle, event)
+
+        # Settings and commands that reach the core in this cycle
+        for name in self._take(cycle, "setting"):
+            self._setting_visible(cycle, name)
+        for payload in self._take(cycle, "status_write"):
+            if not self.core_in_reset:
+                self._status_write(cycle, payload)
+
+        # Stream inputs registered in the cycle before
+        for args in self._take(cycle, "tx_accept"):
+            self._tx(cycle, args)
+        for args in self._take(cycle, "rx_accept"):
+            self._rx(cycle, args)
+        if not self._refused(cycle):
+            for event in stim:
+                if event[1] in ("TX", "RX"):
+                    kind = "tx_accept" if event[1] == "TX" else "rx_accept"
+                    self._schedule(cycle + timing.INPUT_STAGE, kind, event[2])
+
+        # Residual, estimate start and engine
+        for index in self._take(cycle, "residual"):
+            self._residual(cycle, index)
+        est_start = False
+        for index in self._take(cycle, "est_start"):
+            est_start = True
+            self._est_start(cycle, index)
+        self._take(cycle, "wake")
+        if not self.core_in_reset:
+            self._engine(cycle, est_start)
+
+        # Pairing events without an RX sample leave the pairing pending
+        if self.events_now and self.last_rx_accept != cycle:
+            self.pending = True
+        self.events_now = set()
+
         if self.queue.get(cycle):
             raise ModelError("events left in cycle %d: %r" % (cycle, self.queue[cycle]))
         self.queue.pop(cycle, None)
         if self.track_status:
             snapshot = tuple(self.status_value(name) for name in STATUS_REGISTERS)
             if not self.status_history or self.status_history[-1][1] != snapshot:
-                self.status_history.append((cycle, snapshot))
+                self.status_history.append((cycle + 1, snapshot))
 
     # Resets
 
-    def _core_assert(self, cycle, release):
-        self.core_in_reset = True
-        self._schedule(cycle, "core_wipe", None, core=False)
-        self._schedule(release, "core_release", None, core=False)
+    def _refused(self, cycle):
+        return any(first <= cycle <= last for first, last in self.refused)
 
-    def _core_release(self, cycle, payload):
-        self.core_in_reset = False
-        self.control_seen = self.setting["CONTROL"]
-        self.pending_init = [True, True]
-        self.pairing_request = True
-        self.fill_first = 0
+    def _core_reset(self, cycle, length):
+        first = cycle + 1
+        last = cycle + length + 1
+        self.refused.append((first, last))
+        self._schedule(first + 1, "core_wipe", None, core=False)
+        self._schedule(last + 1, "core_release", None, core=False)
 
-    def _axi_assert(self, cycle, release):
-        self.axi_ready_from = release
-        self.axi_regs = dict(SETTING_RESET)
-        visible = cycle + timing.AXI_RESET_VISIBLE - 2 * timing.RESET_SYNC_STAGES
+    def _axi_reset(self, cycle, length):
+        # The reset is sampled at axi_clk edges, the even clk edges
+        first = cycle + 1 + ((cycle + 1) & 1)
+        last = cycle + 2 * length + 1
+        last += last & 1
         for name, value in SETTING_RESET.items():
-            self._schedule(visible, "setting", (name, value), core=False)
+            self.setting[name].change(first + 2, value)
+            self._schedule(first + 2, "setting", name, core=False)
+        self.axi_regs = dict(SETTING_RESET)
+        self.axi_blocked = (first + 2, last + 2)
 
     # AXI4-Lite
 
-    def register_value(self, address):
-        name = REGISTER_AT.get(address)
-        if name is None:
-            return 0
-        if name == "ID":
-            return ID_VALUE
-        if name in SETTING_RESET:
-            return self.axi_regs[name]
-        return self.status_value(name)
-
     def _axi_transfer(self, cycle, event):
+        handshake = cycle + (cycle & 1) + timing.AXI_HANDSHAKE
+        blocked_from, blocked_to = self.axi_blocked
+        if blocked_from <= handshake <= blocked_to:
+            handshake = blocked_to + 2
         address = event[2][0]
         name = REGISTER_AT.get(address)
         if event[1] == "RD":
-            read = Read(cycle, address)
+            read = Read(cycle, address, handshake)
             self.reads.append(read)
-            if name in STATUS_REGISTERS:
-                read.sample_cycle = cycle + timing.AXI_READ_SAMPLE
-                self._schedule(read.sample_cycle, "read_status", read, core=False)
-            else:
-                read.value = self.register_value(address)
+            self._schedule(read.sample_cycle, "read_status", read, core=False)
             return
         data = event[2][1]
-        visible = cycle + timing.AXI_WRITE_VISIBLE
         if name in SETTING_RESET:
             value = setting_write(name, self.axi_regs[name], data)
             self.axi_regs[name] = value
-            self._schedule(visible, "setting", (name, value), core=False)
+            self.setting[name].change(handshake, value)
+            self._schedule(handshake, "setting", name, core=False)
         elif name in ("STATUS", "SPACING"):
-            self._schedule(visible, "status_write", (name, data), core=False)
+            self._schedule(handshake, "status_write", (name, data), core=False)
 
-    def _setting_visible(self, cycle, name, value):
-        self.setting[name] = value
+    def _setting_visible(self, cycle, name):
         if self.core_in_reset:
             return
         if name == "DELAY":
-            self.pairing_request = True
-        if name != "CONTROL":
-            return
-        rising = value & ~self.control_seen
-        falling = self.control_seen & ~value
-        self.control_seen = value
-        if rising & 1:
-            self.pairing_request = True
-            self.fill_first = self.tx_count
-        for branch in (0, 1):
-            bit = 1 << (branch + 1)
-            if rising & bit:
-                self.pending_init[branch] = True
-                self.pending_noise[branch] = False
-                if self.job is not None and self.job.branch == branch:
-                    self._abort(cycle)
-            if falling & bit:
-                self.pending_noise[branch] = False
-                if self.job is not None and self.job.branch == branch and self.job.kind != "init":
-                    self._abort(cycle)
+            self.events_now.add("delay")
+            self.block_last = cycle + timing.DELAY_BLOCK - 1
+        if name == "CONTROL" and self.cancel_enabled(cycle) and not self.cancel_enabled(cycle - 1):
+            self.events_now.add("rise")
+            self._rise(cycle)
 
     def _status_write(self, cycle, payload):
         name, data = payload
@@ -757,79 +804,131 @@ class Pimc:
     # Sample streams
 
     def _tx(self, cycle, args):
-        if self.last_tx is not None and cycle - self.last_tx < timing.VALID_SPACING:
+        if self.last_tx_accept is not None and cycle - self.last_tx_accept < timing.VALID_SPACING:
             self.tx_overrun = True
-            self.pairing_request = True
+            self.events_now.add("tx_overrun")
             return
         index = self.tx_count
+        valid_cycle = cycle - timing.INPUT_STAGE
         self.tx_count += 1
-        self.last_tx = cycle
-        self.tx_cycle[index] = cycle
+        self.last_tx_accept = cycle
+        self.tx_valid_cycle[index] = valid_cycle
+        self.tx_valid_cycles.append(valid_cycle)
+
+        # Rotate by the phase of two samples back; the step is read at tx_valid
         self.basis[index] = basis_sample(*args[:4], self.phase)
-        self.phase = (self.phase + self.setting["NCO_STEP"]) & 0xFFFFFFFF
+        self.phase = self.phase_ahead
+        step = self.setting_at("NCO_STEP", valid_cycle)
+        self.phase_ahead = (self.phase_ahead + step) & 0xFFFFFFFF
+
         old = index - 2 * WINDOW_DEPTH
         self.basis.pop(old, None)
-        self.tx_cycle.pop(old, None)
+        self.tx_valid_cycle.pop(old, None)
+        if len(self.tx_valid_cycles) > 4 * WINDOW_DEPTH:
+            del self.tx_valid_cycles[:2 * WINDOW_DEPTH]
 
-    def _newest_tx(self, cycle):
-        index = self.tx_count - 1
-        while index >= 0 and index in self.tx_cycle and self.tx_cycle[index] > cycle:
-            index -= 1
-        return index
+    def _rise(self, cycle):
+        """Record the first valid window index after a rise of cancel_en."""
+        accepted_before = self.tx_count
+        if self.last_tx_accept == cycle:
+            accepted_before -= 1
+        self.first_index.append((cycle + 1, accepted_before))
+
+    def _first_index(self, cycle):
+        for visible, value in reversed(self.first_index):
+            if visible <= cycle:
+                return value
+        return 0
+
+    def _newest_tx(self, valid_cycle):
+        """Index of the newest accepted TX sample with tx_valid in or before the cycle."""
+        below = bisect.bisect_right(self.tx_valid_cycles, valid_cycle)
+        return self.tx_count - len(self.tx_valid_cycles) + below - 1
+
+    def _entry_written(self, entry, cycle):
+        valid_cycle = self.tx_valid_cycle.get(entry)
+        return valid_cycle is not None and valid_cycle + timing.TX_READABLE <= cycle
 
     def _rx(self, cycle, args):
-        if self.last_rx is not None and cycle - self.last_rx < timing.VALID_SPACING:
+        if self.last_rx_accept is not None and cycle - self.last_rx_accept < timing.VALID_SPACING:
             self.rx_overrun = True
-            self.pairing_request = True
+            self.events_now.add("rx_overrun")
             return
         index = self.rx_count
+        valid_cycle = cycle - timing.INPUT_STAGE
         self.rx_count += 1
         self.rx_total += 1
-        self.last_rx = cycle
-        if self.tx_count:
-            spacing = min(255, cycle - self.last_tx)
-            self.spacing_least = min(self.spacing_least, spacing)
-            self.spacing_greatest = max(self.spacing_greatest, spacing)
+        self.last_rx_accept = cycle
+        if self.last_tx_accept is None:
+            spacing = 255
+        else:
+            spacing = min(255, cycle - self.last_tx_accept)
+        self.spacing_least = min(self.spacing_least, spacing)
+        self.spacing_greatest = max(self.spacing_greatest, spacing)
 
         # Pairing and cancellation
-        cancelled = False
-        pairing = False
-        if self.cancel_enabled():
-            if self.pairing_request or self.base is None:
-                delay = self.setting["DELAY"] & 0x1FF
-                guard = self.setting["DELAY"] >> 16 & 0xF
-                self.base = self._newest_tx(cycle - guard) - delay
-                self.pairing_request = False
-                pairing = True
-            else:
-                self.base += 1
-                cancelled = True
-        else:
-            self.base = None
+        pending = self.pending or bool(self.events_now)
+        blocked = self.block_last is not None and cycle <= self.block_last
+        pairing = pending and not blocked
+        cancelled = self.cancel_enabled(cycle) and not pending
+        self.pending = pending and not pairing
+        delay = self.setting_at("DELAY", cycle) & 0x1FF
+        guard = self.setting_at("DELAY", cycle) >> 16 & 0xF
+        first = self._first_index(cycle + 1)
+        if pairing:
+            self.base = self._newest_tx(valid_cycle - guard) - delay
+        elif self.base is not None:
+            self.base += 1
+
+        # Taps of the next estimate: the shadow at a pending sample, else a shift
+        if pending:
+            self.tap_entries = None
+            if pairing:
+                self.tap_entries = []
+                for term, count in enumerate(self.split):
+                    column = []
+                    for tap in range(count):
+                        entry = self.base + 1 - tap
+                        valid = entry >= first
+                        if valid and not self._entry_written(entry, cycle):
+                            raise ModelError("shadow entry %d paired in cycle %d before its write"
+                                             % (entry, cycle))
+                        column.append((entry, valid))
+                    self.tap_entries.append(column)
+        elif self.tap_entries is not None:
+            if self.tap0_read is None or self.tap0_read[0] != self.base + 1:
+                raise ModelError("tap-0 read of RX sample %d missing" % index)
+            self.tap_entries = [[self.tap0_read] + column[:-1] for column in self.tap_entries]
+
+        # Tap-0 read for the sample after next, judged one cycle later
+        self.tap0_read = None
+        if self.base is not None and not (pending and not pairing):
+            entry = self.base + 2
+            judge = cycle + 1
+            valid = (entry >= first and self._entry_written(entry, judge)
+                     and self.tx_count - entry <= WINDOW_DEPTH)
+            self.tap0_read = (entry, valid)
 
         # Residual and innovation
         rx = [(args[0], args[1]), (args[2], args[3])]
         estimate_pair = [(0, 0), (0, 0)]
         h = None
         if cancelled:
-            if self.next_estimate is None or self.next_estimate[0] != self.base:
+            if self.next_estimate is None or self.next_estimate[0] != index:
                 raise ModelError("no estimate for RX sample %d" % index)
             h = self.next_estimate[1]
             estimate_pair = self.next_estimate[2]
         outputs = [residual(rx[r], estimate_pair[r]) for r in (0, 1)]
-        record = {
-            "index": index, "cycle": cycle, "cancelled": cancelled, "pairing": pairing,
+        self.rx_record[index] = {
+            "index": index, "cycle": valid_cycle, "cancelled": cancelled, "pairing": pairing,
             "rx": rx, "estimate": estimate_pair, "h": h,
             "residual": [outputs[0][0], outputs[1][0]],
             "innovation": [outputs[0][1], outputs[1][1]],
             "gain_step": (args[4], args[5]),
         }
-        self.rx_record[index] = record
-        if self.job is not None and self.job.kind == "mu" and self.job.sample is None:
-            self.job.sample = index
         self.next_estimate = None
-        self._schedule(cycle + timing.L_RX, "residual", index)
-        self._schedule(cycle + timing.EST_OFFSET, "est_start", None)
+        self._schedule(valid_cycle + timing.L_RX, "residual", index)
+        self._schedule(valid_cycle + timing.EST_OFFSET, "est_start", index + 1)
 
     def _residual(self, cycle, index):
         record = self.rx_record.pop(index)
@@ -841,152 +940,167 @@ class Pimc:
         for branch in (0, 1):
             if record["gain_step"][branch]:
                 self.gain_step[branch] += 1
-
-        # Commit decision of the update bound to this sample
-        job = self.job
-        if job is None or job.kind != "mu" or job.sample != index or job.aborted:
-            return
-        branch = job.branch
-        if not (record["cancelled"] and self.adapt_enabled(branch)):
-            self._abort(cycle)
-            return
-        job.residual_cycle = cycle
-        job.innovation = record["innovation"][branch]
-        job.result = measurement_update(job.factor, job.h, job.meas_var, job.innovation,
-                                        job.weights, self.p0[branch])
-        ready = max(job.start + timing.MU_WEIGHTS_READY,
-                    cycle + timing.MU_RESIDUAL_TO_WEIGHTS)
-        self._schedule(ready, "job_weights", job)
-        self._schedule(ready + timing.MU_IDLE - timing.MU_WEIGHTS_READY, "job_end", job)
+        self.residual_now = record
 
     # MAC array
 
-    def _basis_vector(self, base, cycle):
+    def _tap_values(self):
         h = []
-        newest = self.tx_count - 1
-        for term, tap in self.taps:
-            entry = base - tap
-            valid = (entry >= max(0, self.fill_first) and entry <= newest
-                     and newest - entry < WINDOW_DEPTH)
-            if not valid:
-                h.append((0, 0))
-                continue
-            if self.tx_cycle[entry] + timing.TX_WRITE >= cycle:
-                raise ModelError("window entry %d read in cycle %d before its write"
-                                 % (entry, cycle))
-            h.append(self.basis[entry][term])
+        for term, count in enumerate(self.split):
+            for tap in range(count):
+                if self.tap_entries is None:
+                    h.append((0, 0))
+                    continue
+                entry, valid = self.tap_entries[term][tap]
+                h.append(self.basis[entry][term] if valid else (0, 0))
         return h
 
-    def _est_start(self, cycle):
+    def _est_start(self, cycle, index):
         for branch in (0, 1):
-            pending = self.broadcast[branch]
-            if pending is not None and pending[1] < cycle:
-                self.mac_weights[branch] = pending[0]
-                if pending[2] is not None:
-                    self.update_latency = max(self.update_latency, cycle - pending[2])
-                self.broadcast[branch] = None
-        if self.base is None:
-            self.next_estimate = None
-            return
-        base = self.base + 1
-        h = self._basis_vector(base, cycle)
+            if not self.weights_new[branch]:
+                continue
+            self.weights_new[branch] = False
+            self.mac_weights[branch] = broadcast(self.weights[branch])
+            if self.latency is not None and self.latency[0] == branch:
+                self.update_latency = max(self.update_latency,
+                                          min(0xFFFF, cycle - self.latency[1]))
+                self.latency = None
+        h = self._tap_values()
         estimates = [estimate(self.mac_weights[r], h) for r in (0, 1)]
-        self.next_estimate = (base, h, estimates)
+        self.next_estimate = (index, h, estimates)
 
     # Kalman engine
 
-    def _abort(self, cycle):
-        self.job.aborted = True
-        self._schedule(cycle + timing.MU_ABORT_IDLE, "job_end", self.job)
+    def _engine(self, cycle, est_start):
+        rise = [self.adapt_enabled(b, cycle) and not self.adapt_before(b, cycle) for b in (0, 1)]
+        fall = [not self.adapt_enabled(b, cycle) and self.adapt_before(b, cycle) for b in (0, 1)]
+        record = self.residual_now
+        self.residual_now = None
 
-    def _engine_start(self, cycle, est_start):
-        if self.job is not None:
-            return
-        for branch in (0, 1):
-            if self.pending_init[branch]:
-                self._start_init(cycle, branch)
-                return
-        for branch in (0, 1):
-            if self.pending_noise[branch]:
-                self._start_noise(cycle, branch)
-                return
-        if not est_start:
-            return
-        for branch in (self.turn, 1 - self.turn):
-            if self.adapt_enabled(branch):
-                self._start_update(cycle, branch)
-                return
+        # End of the running job
+        job = self.job
+        if job is not None:
+            branch = job.branch
+            update = job.kind == "mu"
+            committed = job.commit_cycle is not None
+            match = (update and not job.matched and record is not None
+                     and record["index"] == job.sample)
+            commit = match and record["cancelled"] and self.adapt_enabled(branch, cycle)
+            cancel = (rise[branch] or (update and not committed and fall[branch])
+                      or (match and not commit)
+                      or (update and not job.matched and not match
+                          and cycle == job.start + timing.residual_last(self.num_weights)))
+            if cancel:
+                if committed and self.latency is not None:
+                    self.latency = None
+                self.job = None
+                self.free_from = cycle + 1
+            elif match:
+                self._commit(cycle, job, record)
+            elif cycle == job.last:
+                self._finish(cycle, job)
+                self.job = None
+                self.free_from = cycle + 1
+            if self.job is None:
+                self._schedule(cycle + 1, "wake", None)
 
-    def _start_job(self, kind, branch, cycle):
-        job = Job(kind, branch, cycle)
+        # Start a job when idle: initialization, process noise, then an update
+        idle = self.job is None and (self.free_from is None or cycle >= self.free_from)
+        if idle:
+            eligible = [self.adapt_enabled(b, cycle) and self.adapt_before(b, cycle)
+                        for b in (0, 1)]
+            if any(self.init_pending):
+                self._start_init(cycle, 0 if self.init_pending[0] else 1)
+            elif any(self.noise_pending):
+                self._start_noise(cycle, 0 if self.noise_pending[0] else 1)
+            elif est_start and any(eligible):
+                self._start_update(cycle, self.turn if eligible[self.turn] else 1 - self.turn)
+
+        # A rising adapt_en asks for an initialization
+        for branch in (0, 1):
+            if rise[branch]:
+                self.init_pending[branch] = True
+                self._schedule(cycle + 1, "wake", None)
+
+    def _start_job(self, kind, branch, cycle, last):
+        job = Job(kind, branch, cycle, cycle + last)
         self.job = job
         self.jobs.append((cycle, kind, branch))
+        self._schedule(job.last, "wake", None)
         return job
 
     def _start_init(self, cycle, branch):
-        job = self._start_job("init", branch, cycle)
-        job.p0 = self.setting["P0"]
-        self.pending_init[branch] = False
-        self.pending_noise[branch] = False
-        self._schedule(cycle + timing.INIT_WEIGHTS, "job_weights", job)
-        self._schedule(cycle + timing.INIT, "job_end", job)
+        self._start_job("init", branch, cycle, timing.init_last(self.num_weights))
+        self.init_pending[branch] = False
+        self.noise_pending[branch] = False
+        self.weights_new[branch] = False
+        self.update_count[branch] = 0
+        self.weights[branch] = [(0, 0)] * self.num_weights
+        self.p0[branch] = self.setting_at("P0", cycle)
+        if self.latency is not None and self.latency[0] == branch:
+            self.latency = None
 
     def _start_noise(self, cycle, branch):
-        job = self._start_job("noise", branch, cycle)
-        self.pending_noise[branch] = False
+        self.noise_pending[branch] = False
+        n = self.num_weights
+        self.caps[branch] = row_caps(self.factor[branch], self.p0[branch], n)
         flags = {}
         factor, axes = process_noise(self.factor[branch], self.caps[branch],
-                                     self.setting["PROC_VAR%d" % branch], flags)
+                                     self.setting_at("PROC_VAR%d" % branch, cycle), flags)
+        job = self._start_job("noise", branch, cycle, timing.noise_last(n, axes))
         job.result = (factor, flags, axes)
-        self._schedule(cycle + timing.process_noise_cycles(axes), "job_end", job)
+        self.noise_rounds.append((cycle, branch, axes))
 
     def _start_update(self, cycle, branch):
         if broadcast(self.weights[branch]) != self.mac_weights[branch]:
             raise ModelError("update of branch %d in cycle %d starts from weights that "
                              "the MAC array has not adopted" % (branch, cycle))
-        job = self._start_job("mu", branch, cycle)
-        if self.next_estimate is not None:
-            job.h = self.next_estimate[1]
-        else:
-            job.h = [(0, 0)] * self.num_weights
+        job = self._start_job("mu", branch, cycle, timing.update_last(self.num_weights))
+        self._schedule(cycle + timing.residual_last(self.num_weights), "wake", None)
+        index, h, _ = self.next_estimate
+        job.sample = index
+        job.h = h
         job.weights = list(self.weights[branch])
         job.factor = self.factor[branch]
-        job.meas_var = self.setting["MEAS_VAR%d" % branch]
+        job.meas_var = self.setting_at("MEAS_VAR%d" % branch, cycle)
 
-    def _job_weights(self, cycle, job):
+    def _commit(self, cycle, job, record):
+        job.matched = True
+        job.commit_cycle = cycle
+        job.residual_cycle = cycle
+        job.innovation = record["innovation"][job.branch]
+        job.result = measurement_update(job.factor, job.h, job.meas_var, job.innovation,
+                                        job.weights, self.p0[job.branch])
+        self.latency = (job.branch, cycle)
+
+    def _finish(self, cycle, job):
         branch = job.branch
         if job.kind == "init":
-            self.weights[branch] = [(0, 0)] * self.num_weights
-            self.factor[branch] = initial_factor(job.p0, self.num_weights)
-            self.p0[branch] = job.p0
+            self.factor[branch] = initial_factor(self.p0[branch], self.num_weights)
             self.bank[branch] = 0
-            self.update_count[branch] = 0
             self.caps[branch] = [False] * self.num_weights
-            self.broadcast[branch] = (broadcast(self.weights[branch]), cycle, None)
+            self.weights_new[branch] = True
+            return
+        if job.kind == "noise":
+            factor, flags, axes = job.result
+            self.factor[branch] = factor
+            if flags.get("rsqrt_zero"):
+                self.rsqrt_zero = True
             return
         factor, weights, caps, detail = job.result
         self.factor[branch] = factor
         self.weights[branch] = weights
-        self.caps[branch] = caps
         self.bank[branch] ^= 1
+        if self.update_count[branch] == UPDATE_PERIOD - 1:
+            self.noise_pending[branch] = True
         self.update_count[branch] = (self.update_count[branch] + 1) % UPDATE_PERIOD
         self.update_total[branch] += 1
         self.turn = 1 - branch
-        if self.update_count[branch] == 0:
-            self.pending_noise[branch] = True
-        self.broadcast[branch] = (broadcast(weights), cycle, job.residual_cycle)
+        self.weights_new[branch] = True
         self.updates.append((cycle, branch, job.sample, job.residual_cycle,
                              detail if self.keep_samples else None))
         if self.commit_hook is not None:
             self.commit_hook(self, branch, detail)
-
-    def _job_end(self, cycle, job):
-        if job.kind == "noise" and not job.aborted:
-            factor, flags, axes = job.result
-            self.factor[job.branch] = factor
-            if flags.get("rsqrt_zero"):
-                self.rsqrt_zero = True
-        self.job = None
 
 
 def run_events(events, num_weights=NUM_WEIGHTS, **options):

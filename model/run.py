@@ -131,7 +131,7 @@ def study_convergence():
 
 def study_silent_branch():
     print("Study 2: TX branch 1 silent, both RX branches adapting", flush=True)
-    count = 480000
+    count = 500000
     watch = FactorWatch()
     scenario, model = simulate(2, count, silent_branch=1, watch=watch)
     return report_silent(scenario, model, watch, "silent", 10000)
@@ -151,11 +151,17 @@ def report_silent(scenario, model, watch, label, least_updates):
     count = len(model.residuals)
     per_branch = [sum(1 for update in model.updates if update[1] == b) for b in (0, 1)]
     gain, level = suppression(scenario, model, count - 20000, count)
-    caps = ["".join("1" if flag else "0" for flag in model.caps[b]) for b in (0, 1)]
+    caps = ["".join("1" if flag else "0" for flag in pimc_model.row_caps(
+        model.factor[b], model.p0[b], model.num_weights)) for b in (0, 1)]
+    capped = sum(1 for cycle, branch, axes in model.noise_rounds
+                 if len(axes) < model.num_weights)
     print("  committed updates per branch: %d, %d" % tuple(per_branch))
+    print("  process-noise updates with a capped axis: %d of %d"
+          % (capped, len(model.noise_rounds)))
     print("  cap flags at the end (axis 1 first): %s, %s" % tuple(caps))
     print("  rsqrt_zero flag: %d" % model.rsqrt_zero)
     print("FIGURE %s_updates_per_branch %d" % (label, min(per_branch)))
+    print("FIGURE %s_noise_updates_capped %d" % (label, capped))
     print("FIGURE %s_largest_factor_entry %d" % (label, watch.largest))
     print("FIGURE %s_smallest_diagonal %d" % (label, watch.smallest_diagonal))
     print("FIGURE %s_smallest_live_diagonal %d" % (label, watch.smallest_live_diagonal))

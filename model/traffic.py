@@ -42,10 +42,11 @@ def gaussian_tx(rng, count, level_dbfs=-12.0, square=False):
 def rotated_basis(tx0, tx1, nco_step):
     """Window words of every TX sample, as the basis generator writes them."""
     phase = 0
+    ahead = 0
     words = []
     for (i0, q0), (i1, q1) in zip(tx0, tx1):
         words.append(pimc_model.basis_sample(i0, q0, i1, q1, phase))
-        phase = (phase + nco_step) & 0xFFFFFFFF
+        phase, ahead = ahead, (ahead + nco_step) & 0xFFFFFFFF
     return words
 
 

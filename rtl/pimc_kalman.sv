@@ -164,9 +164,11 @@ module pimc_kalman #(
   logic [1:0]  adopt;
 
   // Detect adaptation enable edges
+  // The copy resets high, so that an enable held through a core reset is not taken
+  // as a rise and its branch is not initialized twice.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      adapt_last <= 2'b00;
+      adapt_last <= 2'b11;
     else
       adapt_last <= adapt_en;
 
@@ -201,8 +203,8 @@ module pimc_kalman #(
   assign current_bank = bank[branch];
 
   // Commit gate per branch
-  assign commit_ok[0] = adapt_en[0] & ~res_cancelled;
-  assign commit_ok[1] = adapt_en[1] & ~res_cancelled;
+  assign commit_ok[0] = adapt_en[0] & res_cancelled;
+  assign commit_ok[1] = adapt_en[1] & res_cancelled;
 
   // Decide the update at its own residual
   assign match = running_update && !matched && res_strobe && res_tag == update_tag;
