@@ -82,7 +82,8 @@ offset   name              type  reset        fields
                                               [8] ``init_busy`` (live, read only)
 0x044    ``SPACING``       RO    0x000000FF   [7:0] least, [15:8] greatest cycles from
                                               the newest ``tx_valid`` to each
-                                              ``rx_valid``, saturating at 255;
+                                              ``rx_valid``, saturating at 255
+                                              (255 before the first TX sample);
                                               cleared by any write
 0x048    ``GAIN_STEP0``    RO    0            RX samples flagged on branch 0
 0x04C    ``GAIN_STEP1``    RO    0            RX samples flagged on branch 1

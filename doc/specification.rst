@@ -33,7 +33,8 @@ stream come 5 or 6 cycles apart. In scan shift mode both clock ports run at
 
 Each direction's two branches share one valid. A valid that comes fewer than
 5 cycles after the last accepted valid of its stream is dropped and sets that
-stream's sticky overrun flag. The streams have no back-pressure, so every
+stream's sticky overrun flag. A dropped valid does not restart the 5-cycle
+count. The streams have no back-pressure, so every
 accepted RX sample is answered by exactly one residual.
 
 Sizing
@@ -173,11 +174,16 @@ S is set clear of the one-cycle variation of the TX-to-RX spacing, which the
 ``SPACING`` register reports (see the integration notes in ``interface.rst``).
 
 A window entry reads as zero unless it was written after the latest rise of
-``cancel_en``. With W the number of TX samples accepted since that rise
-(saturating at 512) and ``n_new`` the newest of them, entry x is valid when
-``0 <= n_new - x < W``.
+``cancel_en``. The test is made when the entry is read. With ``n_first`` the
+index of the first TX sample accepted since that rise, entry x is valid when
+``x >= n_first``. The tap-0 entry of a sample after the pairing is read two
+cycles after the previous ``rx_valid``, and must then also have been written
+and not yet overwritten (fewer than 512 newer samples). Older taps keep the
+result of their first read. With D between 5 and 500 and steady streams the
+rule reduces to ``x >= n_first``.
 
-A pairing is pending from its event until an RX sample takes it, and RX
+A pairing is pending from its event until an RX sample takes it, also
+while ``cancel_en`` is 0, and RX
 samples while it is pending pass uncancelled. After a ``DELAY`` write the
 window rebuilds the taps of the first sample for the new D and S, so RX
 samples in the 12 cycles from the write's handshake do not take the pairing.
