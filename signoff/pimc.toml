@@ -7,11 +7,44 @@ synth = "build/pimc/1_synth.v"
 odb = "build/pimc/6_final.odb"
 gds = "build/pimc/6_final.gds"
 
+# SRAM abstracts with a gate area on every input pin, made by flow/lib/views.tcl
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pimc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pimc/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_window.*.u_macro/addr0", "u_window.*.u_macro/wmask0", "u_window.*.u_macro/addr1",
+        "u_kalman.u_factor_*.u_macro/addr0", "u_kalman.u_factor_*.u_macro/wmask0", "u_kalman.u_factor_*.u_macro/addr1"]
+reason = "The Liberty limit of 0.04 ns is the edge of the typical-only characterization, which no driver meets at the slow corner. The pins are held to the SDC limit of 0.75 ns."
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops and chains are inserted after placement. The functional mode holds scan_en and test_mode low."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The core reset is sampled as data by the two flops of its reset_sync on clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "The AXI4-Lite reset is sampled as data by the two flops of its reset_sync on axi_clk."
+
+# Ports that the interface leaves unused or fixed
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "The interface ignores the AXI4-Lite protection bits."
 
 [[mode]]
 name = "func"
