@@ -1,0 +1,146 @@
+# Flow library setup
+
+# Read block settings
+set block_name [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "pimc"}]
+source flow/$block_name/setup.tcl
+set_thread_count $thread_count
+file mkdir $build_dir/reports
+
+proc stage_log {message} {
+    puts "\[flow\] $message"
+}
+
+proc macro_view_files {extension} {
+    global views_dir macro_masters
+    set files {}
+    foreach master $macro_masters {
+        set found [glob -nocomplain $views_dir/$master*.$extension]
+        if {[llength $found] != 1} {
+            error "expected one $extension view of $master in $views_dir, found [llength $found]"
+        }
+        lappend files [lindex $found 0]
+    }
+    return $files
+}
+
+proc read_physical_views {} {
+    global tech_lef cell_lef
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef [macro_view_files lef] {
+        read_lef $lef
+    }
+}
+
+# Load every corner, with the typical-only SRAM view at each
+proc read_timing_views {} {
+    global corners liberty_dir dont_use_cells
+    define_corners {*}$corners
+    set sram_libs [macro_view_files lib]
+    foreach corner $corners {
+        read_liberty -corner $corner $liberty_dir/sky130_fd_sc_hd__$corner.lib
+        foreach lib $sram_libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_constraints {} {
+    global sdc_files platform_dir signal_layers clock_layers
+    foreach sdc $sdc_files {
+        read_sdc $sdc
+    }
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc open_stage {odb} {
+    global dont_use_cells
+    read_physical_views
+    read_timing_views
+    read_db $odb
+    set_dont_use $dont_use_cells
+    read_constraints
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    stage_log "wrote $build_dir/$name.odb"
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc std_cell_area {{filter {}}} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        if {$filter ne "" && ![string match $filter [$inst getName]]} {
+            continue
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[block] getDbUnitsPerMicron]
+    return [expr {$area / $dbu / $dbu}]
+}
+
+proc macro_insts {} {
+    set insts {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+# Find one macro by a regular expression on its instance name
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [macro_insts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro pattern $pattern matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc um {dbu_value} {
+    return [expr {double($dbu_value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc is_supply {iterm} {
+    return [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}]
+}
+
+proc boxes_overlap {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+# Join every supply pin to its net; the rules are not kept in the database
+proc connect_supplies {} {
+    global power_net ground_net macro_power_pins
+    add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+    add_global_connection -net $power_net -pin_pattern {^VPB$}
+    add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+    add_global_connection -net $ground_net -pin_pattern {^VNB$}
+    add_global_connection -net $power_net -pin_pattern "^[lindex $macro_power_pins 0]$"
+    add_global_connection -net $ground_net -pin_pattern "^[lindex $macro_power_pins 1]$"
+    global_connect
+}

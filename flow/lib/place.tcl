@@ -1,0 +1,28 @@
+# Detailed placement stage
+
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+set stage_start [clock seconds]
+open_stage $build_dir/3_2_dft.odb
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+stage_log "repair_design done after [expr {[clock seconds] - $stage_start}] s"
+
+# Legalize, keeping tie cells apart from their neighbours
+# A conb_1 abutting some cells breaks npc.2, so it gets a site of padding on both sides.
+set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+stage_log "detailed placement done after [expr {[clock seconds] - $stage_start}] s"
+
+# Report and save
+estimate_parasitics -placement
+report_stage_timing 3_place
+report_stage_area 3_place
+write_placement_picture $build_dir/reports/3_place.png
+save_stage 3_place
+stage_log "placement stage took [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,23 @@
+# PIM canceller clock tree settings
+
+# Tree cells and wires
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_sink_cluster_size 25
+set clock_sink_cluster_diameter 60
+set clock_wire_layer met3
+
+# One tree for each clock port
+# axi_clk enters on its own port in phase with clk, so both trees are balanced to the same insertion delay.
+set clock_ports {clk axi_clk}
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own and clocks them well ahead of the registers.
+# Their clock pins are taken off before the tree is built and joined to the register tree after it.
+set clock_sram_pins {*u_macro/clk0}
+
+# Repair after the tree
+# The constraints are read again once the tree exists, so that the port budgets follow it.
+set clock_tree_built_variable ::clock_tree_built
+set clock_hold_margin 0.05
+set clock_setup_margin 0.0
