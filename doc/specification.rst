@@ -440,3 +440,63 @@ mixes ``clk`` and ``axi_clk`` registers. Register banks that hold for many
 cycles (weights, settings, engine state, the per-sample basis pipeline) are
 behind ``clock_gate`` cells (sky130 ``sdlclkp``) whose test enable is
 ``scan_en``.
+
+Size
+----
+
+The first synthesis at 8 weights (``make synth``, flat, mapped for delay at
+the slow corner) gives these counts per unit, mapped with the units kept
+apart:
+
+==============  ========  ===========  ================
+unit            cells     area (um2)   planned (cells)
+==============  ========  ===========  ================
+``u_kalman``    94,688    577,000      16,000
+``u_mac``       46,965    249,000      10,000
+``u_basis``     31,434    167,000      7,000
+``u_window``    9,582     63,700       1,500
+``u_axi``       2,147     15,100       2,000
+``u_status``    410       3,240
+==============  ========  ===========  ================
+
+The flat netlist holds 168,020 cells and 1.00 mm2 of cells, about 11,300 of
+them flip-flops. That is 4.5 times the planned 37,000 cells. The arithmetic
+sets it: the engine's rotation of one element per cycle, its coefficient
+unit, the reciprocal square root's two Newton steps and the four complex MAC
+lanes are built from two-stage Booth multipliers of 16 to 29 bits, which
+cost about 2,000 cells each when mapped for 12.70 ns. The number of weights
+moves the count by little, because these datapaths do not depend on it
+(each count from one flat synthesis of the same RTL):
+
+=============  ========
+NUM_WEIGHTS    cells
+=============  ========
+6              163,495
+7              165,558
+8              168,020
+9              167,702
+10             170,763
+=============  ========
+
+``NUM_WEIGHTS`` stays at 8. Six weights would come nearest the planned count,
+by 1.3%, but the innovation-to-weights bound grows with the square of the
+number of weights (80 cycles at 8, 45 at 6), and the engine needs about 49
+cycles at 6. Nine and ten weights miss 300,000 updates per second with the
+serial process-noise schedule.
+
+Floorplan
+---------
+
+Utilization counts standard cells and macros over the core less the
+keep-out and its halo. With 1,000,168 um2 of cells and 1,519,579 um2 of
+SRAM at 46%, and 170 x 170 um for the keep-out with its halo, the core is
+5,506,611 um2. A 1.4:1 die with a 20 um margin between core and die is then
+2,824.62 x 2,019.20 um. The window banks form a north row (bank 0 MY, bank 1
+R0) and a south row (bank 2 R180, bank 3 MX) at the west end, with a 60 um
+channel between the control edges of each pair. Factor bank A sits in the
+north-east corner (R0) and bank B in the south-east corner (MX). The
+process monitor's keep-out of 150 x 150 um is centred at 40% of the width
+from the west and 55% of the height from the south, and takes no cells and
+no met1 to met3 routing within its 10 um halo. The basis bus and the weight
+broadcast pass north or south of it on met2 and met3, because met4 runs
+north and south.

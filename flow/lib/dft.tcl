@@ -11,5 +11,12 @@ insert_spares
 scan_stitch
 connect_supplies
 
+# Legalize, because global placement leaves some cells under the keep-out
+# A conb_1 abutting some cells breaks npc.2, so it gets a site of padding on both sides.
+set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
+detailed_placement
+check_placement
+stage_log "legalized after [expr {[clock seconds] - $stage_start}] s"
+
 save_stage 3_2_dft
 stage_log "spare and scan stage took [expr {[clock seconds] - $stage_start}] s"
