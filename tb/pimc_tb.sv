@@ -326,6 +326,12 @@ module pimc_tb;
   int traffic_pattern = 0;
   int traffic_rx_due[$];
 
+  // Quiet traffic with zero RX and TX data but for one impulse sample
+  bit traffic_quiet = 0;
+  logic [63:0] traffic_impulse = 64'h0;
+  int quiet_tx_cycles[$];
+  int quiet_rx_cycles[$];
+
   // Gap modes: 0 every 5 cycles, 1 the 78.75/15.36 pattern, 2 random 5 to 7
   function automatic int traffic_gap();
     int gap;
@@ -350,14 +356,25 @@ module pimc_tb;
       if (traffic_next_tx < cycle)
         traffic_next_tx = cycle;
       if (cycle == traffic_next_tx) begin
-        drive_tx_random();
+        if (traffic_quiet) begin
+          drive_tx(traffic_impulse[15:0], traffic_impulse[31:16], traffic_impulse[47:32], traffic_impulse[63:48]);
+          traffic_impulse = 64'h0;
+          quiet_tx_cycles.push_back(cycle);
+        end else begin
+          drive_tx_random();
+        end
         traffic_rx_due.push_back(cycle + traffic_rx_offset);
         traffic_next_tx = cycle + traffic_gap();
       end
     end
     if (traffic_rx_due.size() > 0 && traffic_rx_due[0] <= cycle) begin
       void'(traffic_rx_due.pop_front());
-      drive_rx_random();
+      if (traffic_quiet) begin
+        drive_rx(16'h0, 16'h0, 16'h0, 16'h0, 1'b0, 1'b0);
+        quiet_rx_cycles.push_back(cycle);
+      end else begin
+        drive_rx_random();
+      end
     end
   endtask
 
@@ -421,6 +438,10 @@ module pimc_tb;
   int rx_accept_cycles[$];
   logic [1:0] rx_accept_flags[$];
 
+  // Residuals kept for a directed comparison
+  bit capture_on = 0;
+  logic [63:0] captured[$];
+
   // Expected residuals from a model case
   bit exp_mode = 0;
   bit exp_closed = 0;
@@ -458,6 +479,8 @@ module pimc_tb;
     rx_sample_t sample;
     int latency;
     residuals_seen++;
+    if (capture_on)
+      captured.push_back({res_q1, res_i1, res_q0, res_i0});
     if (outstanding.size() == 0) begin
       report_error($sformatf("residual (%0d %0d %0d %0d) with no accepted RX sample outstanding",
                              res_i0, res_q0, res_i1, res_q1));
@@ -1303,6 +1326,148 @@ module pimc_tb;
     replay_case();
   endtask
 
+  // Window checks with the weights held and NCO_STEP 0, so one TX sample always gives the same estimate
+  localparam logic [63:0] IMPULSE = {16'sd4000, 16'sd9000, -16'sd7000, 16'sd12000};
+  logic [63:0] impulse_response[2];
+
+  // Fill the window with random samples, raise cancel_en with no traffic, then send one impulse
+  task automatic impulse_run(input int gap_mode, input int rx_offset, input int delay_cycle,
+                             input logic [31:0] delay_value, output int delay_edge);
+    write_result_t result;
+    delay_edge = -1;
+    reg_write(REG_CONTROL, 32'h0);
+    traffic_quiet = 0;
+    traffic_start(gap_mode, rx_offset);
+    wait_cycles(60);
+    traffic_stop();
+    reg_write(REG_CONTROL, 32'h1);
+
+    // Capture the quiet part
+    captured.delete();
+    quiet_tx_cycles.delete();
+    quiet_rx_cycles.delete();
+    capture_on = 1;
+    traffic_quiet = 1;
+    traffic_impulse = IMPULSE;
+    traffic_start(gap_mode, rx_offset);
+    if (delay_cycle >= 0) begin
+      wait_cycles(delay_cycle);
+      axi_write_full(REG_DELAY, delay_value, 4'hf, 0, 0, result);
+      delay_edge = (result.aw_edge > result.w_edge) ? result.aw_edge : result.w_edge;
+    end
+    wait_cycles(150);
+    traffic_stop();
+    capture_on = 0;
+    traffic_quiet = 0;
+  endtask
+
+  // Expected residual of each quiet RX sample, with the impulse as TX sample 0 and S = 0
+  task automatic expect_quiet(input int delay_edge, input int delay_value, output logic [63:0] expected[$]);
+    int base;
+    int delay;
+    int newest;
+    bit pending;
+    bit delay_taken;
+    expected.delete();
+    base = 0;
+    delay = 5;
+    pending = 1;
+    delay_taken = 0;
+    foreach (quiet_rx_cycles[m]) begin
+      newest = -1;
+      foreach (quiet_tx_cycles[k])
+        if (quiet_tx_cycles[k] <= quiet_rx_cycles[m])
+          newest = k;
+      base++;
+
+      // Samples near a DELAY write pass uncancelled and set no pairing
+      if (delay_edge >= 0 && quiet_rx_cycles[m] >= delay_edge - 1 && quiet_rx_cycles[m] <= delay_edge + 10) begin
+        expected.push_back(64'h0);
+        continue;
+      end
+      if (delay_edge >= 0 && quiet_rx_cycles[m] > delay_edge + 10 && !delay_taken) begin
+        delay_taken = 1;
+        pending = 1;
+        delay = delay_value;
+      end
+
+      // The pairing sample passes uncancelled
+      if (pending) begin
+        pending = 0;
+        base = newest - delay;
+        expected.push_back(64'h0);
+      end else if (base == 0) begin
+        expected.push_back(impulse_response[0]);
+      end else if (base == 1) begin
+        expected.push_back(impulse_response[1]);
+      end else begin
+        expected.push_back(64'h0);
+      end
+    end
+  endtask
+
+  // Compare the captured residuals with the pairing rules
+  task automatic check_quiet(input int delay_edge, input int delay_value, input string what);
+    logic [63:0] expected[$];
+    expect_quiet(delay_edge, delay_value, expected);
+    if (expected.size() != captured.size()) begin
+      report_error($sformatf("pairing: %0d residuals at %s, expected %0d", captured.size(), what, expected.size()));
+      return;
+    end
+    foreach (captured[k])
+      if (captured[k] != expected[k])
+        report_error($sformatf("pairing: residual %0h at quiet RX sample %0d at %s, expected %0h",
+                               captured[k], k, what, expected[k]));
+  endtask
+
+  task automatic window_checks();
+    int delay_edge;
+    watchdog_cycles = cycle + 90000;
+    note("pairing: window entries written before cancel_en rose read zero, one TX impulse gives one response");
+
+    // Adapt on random traffic, then hold the weights
+    reg_write(REG_NCO_STEP, 32'h0);
+    reg_write(REG_DELAY, 32'h5);
+    reg_write(REG_CONTROL, 32'h7);
+    traffic_start(1, 2);
+    wait_cycles(3000);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_cycles(300);
+    traffic_stop();
+
+    // Take the reference from the two samples whose taps meet the impulse
+    impulse_run(0, 2, -1, 32'h5, delay_edge);
+    if (captured.size() < 8) begin
+      report_error($sformatf("pairing: %0d residuals after the enable, expected at least 8", captured.size()));
+      return;
+    end
+    impulse_response[0] = captured[5];
+    impulse_response[1] = captured[6];
+    if (impulse_response[0] == 64'h0 || impulse_response[1] == 64'h0)
+      report_error("pairing: the held weights give no estimate for the impulse");
+    check_quiet(-1, 5, "the reference");
+    note($sformatf("pairing: impulse response %0h then %0h", impulse_response[0], impulse_response[1]));
+
+    // Move the RX stream through every phase against the window writes
+    for (int gap_mode = 0; gap_mode < 2; gap_mode++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        impulse_run(gap_mode, offset, -1, 32'h5, delay_edge);
+        check_quiet(-1, 5, $sformatf("gap mode %0d, RX offset %0d", gap_mode, offset));
+      end
+    end
+    note("pairing: impulse response checked at 20 stream phases");
+
+    // Set new pairings while the impulse and older entries lie in the taps being rebuilt
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int write_cycle = 0; write_cycle < 40; write_cycle += 3) begin
+        impulse_run(0, offset, write_cycle, 5, delay_edge);
+        check_quiet(delay_edge, 5, $sformatf("RX offset %0d, D 5 written at edge %0d", offset, delay_edge));
+      end
+    end
+    note("pairing: DELAY of 5 written at 14 points around the impulse, RX offsets 0 to 5");
+    reg_write(REG_DELAY, 32'h5);
+  endtask
+
   // Update rate of the sustained part, update latency and size
   real updates_per_s = 0.0;
 
@@ -1910,6 +2075,21 @@ module pimc_tb;
     end
     reg_write(REG_NCO_STEP, 32'h0);
     reg_write(REG_DELAY, 32'h5);
+
+    // Change every byte on each write, so a strobe that is ignored shows
+    for (int setting = 3; setting < SETTING_COUNT; setting++) begin
+      held = $urandom;
+      reg_write(setting_addr[setting], held);
+      for (int k = 0; k < 16; k++) begin
+        strb = 4'(k);
+        value = held ^ {4{8'($urandom_range(1, 255))}};
+        reg_write_strobe(setting_addr[setting], value, strb);
+        held = merge_strobe(held, value, strb);
+        reg_check(setting_addr[setting], held, 32'hFFFFFFFF,
+                  $sformatf("%s after strobe %b", setting_name[setting], strb));
+      end
+      reg_write(setting_addr[setting], setting_reset[setting]);
+    end
   endtask
 
   task automatic axi_delay_clamp();
@@ -2005,6 +2185,7 @@ module pimc_tb;
 
   task automatic axi_spacing();
     logic [31:0] value;
+    int start;
     note("axi: SPACING reports least and greatest TX-to-RX spacing and clears on any write");
     traffic_stop();
     reg_write(REG_SPACING, 32'h0);
@@ -2028,6 +2209,21 @@ module pimc_tb;
     wait_cycles(100);
     traffic_stop();
     check_status_counts("SPACING at offsets 1 then 4:", 0);
+    reg_write(REG_SPACING, 32'h0);
+    spacing_least = 255;
+    spacing_greatest = 0;
+
+    // Answer one TX sample with RX samples 250 and 300 cycles later
+    note("axi: SPACING just below and beyond its saturation at 255");
+    wait_cycles(1);
+    drive_tx_random();
+    start = cycle;
+    wait_until(start + 250);
+    drive_rx_random();
+    wait_until(start + 300);
+    drive_rx_random();
+    wait_cycles(RX_LATENCY_LIMIT + 4);
+    check_status_counts("SPACING at 250 and 300 cycles:", 0);
     reg_write(REG_SPACING, 32'h0);
     spacing_least = 255;
     spacing_greatest = 0;
@@ -2204,7 +2400,10 @@ module pimc_tb;
       "workload": run_workload();
 
       // Pairing from arrival: enable at each phase, the same D and S pairing alike from one enable to the next
-      "pairing": run_case(test_name);
+      "pairing": begin
+        run_case(test_name);
+        window_checks();
+      end
 
       // Overrun on each stream: dropped, flagged, paired again
       "overrun": run_case(test_name);
