@@ -129,6 +129,11 @@ proc is_supply {iterm} {
     return [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}]
 }
 
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc boxes_overlap {a b} {
     return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
@@ -143,4 +148,73 @@ proc connect_supplies {} {
     add_global_connection -net $power_net -pin_pattern "^[lindex $macro_power_pins 0]$"
     add_global_connection -net $ground_net -pin_pattern "^[lindex $macro_power_pins 1]$"
     global_connect
+}
+
+# Drive the loads of a net in each square tile through a buffer placed at their centre
+proc buffer_by_tile {net master_name tile prefix} {
+    set block [block]
+    set master [[ord::get_db] findMaster $master_name]
+    set size [dbu $tile]
+    array set members {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        lassign [inst_center [$iterm getInst]] x y
+        lappend members([expr {$x / $size}],[expr {$y / $size}]) $iterm
+    }
+    set buffers {}
+    foreach key [lsort [array names members]] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members($key) {
+            lassign [inst_center [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members($key)]
+        set name ${prefix}_[llength $buffers]
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach iterm $members($key) {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+
+# Buffer every net with more than a threshold of loads, except clocks, in two levels by location
+# repair_design ran for over an hour on the 11,000 loads of the scan enable, and chained
+# buffers 6 ns deep along the core reset; a tiled tree takes seconds and leaves it small nets.
+proc buffer_high_fanout {threshold} {
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $threshold} {
+            continue
+        }
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "GATE"} {
+                set clock 1
+                break
+            }
+        }
+        if {!$clock} {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        set name [$net getName]
+        set loads [llength [$net getITerms]]
+        set prefix [regsub -all {[^A-Za-z0-9]+} $name _]
+        set leaves [buffer_by_tile $net sky130_fd_sc_hd__buf_4 60.0 ${prefix}_leaf]
+        set branches [buffer_by_tile $net sky130_fd_sc_hd__buf_8 480.0 ${prefix}_branch]
+        stage_log "buffered $name: $loads loads, [llength $leaves] leaf and [llength $branches] branch buffers"
+    }
 }

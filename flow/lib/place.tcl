@@ -4,9 +4,11 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 set stage_start [clock seconds]
 open_stage $build_dir/3_2_dft.odb
-estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
+# Buffer the widest nets, then repair slew, capacitance and fanout
+buffer_high_fanout $high_fanout_threshold
+connect_supplies
+estimate_parasitics -placement
 repair_design
 stage_log "repair_design done after [expr {[clock seconds] - $stage_start}] s"
 

@@ -97,11 +97,6 @@ proc clock_port {net} {
     return $port
 }
 
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     set net [$iterm getNet]

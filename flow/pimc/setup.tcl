@@ -58,6 +58,7 @@ set macro_grid_halo 2.0
 # Placement
 set place_density 0.50
 set conb_padding 1
+set high_fanout_threshold 200
 
 # Scan
 # Chains 0 to 14 take the clk registers and chain 15 the axi_clk registers, as the constraints expect.

@@ -19,13 +19,13 @@ clock trees and routing).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | PLACED_WNS | PLACED_RUN |
-| hold at ff, 1.95 V, -40 C | slack >= 0 | PLACED_HOLD | PLACED_RUN |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 (placed: >= -0.64 ns) | -11.235 ns (-5.69 ns on register paths), TNS -2,941 ns | r3, placed |
+| hold at ff, 1.95 V, -40 C | slack >= 0 | +0.064 ns | r3, placed |
 | RX sample to residual | <= 10 cycles | 8 cycles | bench, all runs |
 | innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | bench, `workload` |
 | measurement updates per branch | >= 300,000 /s | 345,988 /s | bench, `workload` |
 | synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 168,020 | `synth`, 2026-12-22 |
-| utilization at the floorplan | 46% | 46% | `floorplan`, 2026-12-22 |
+| utilization at the floorplan | 46% | 46%, 49.9% after repair and spares | r3 |
 | spare cells | about 2.5% of cell area, every row point within 100 um | 2.46%, 81.7 um | CI floorplan check, 2026-12-23 |
 | static IR drop per rail | <= 3% | not run yet | |
 
@@ -54,10 +54,20 @@ judges them:
   the multipliers onto the kit's full adders gave 132,257 cells but missed
   the clock by 7 ns before placement. `NUM_WEIGHTS` moves the count by little
   (163,495 cells at 6, 170,763 at 10).
-* Placed timing, clock trees, routing, GDS and the whole sign-off run.
-* Mutant survivors that want better tests: the window's fill counter top bit,
-  the write grant, the tap landing position, the `SPACING` saturation
-  constant and a byte strobe of `PROC_VAR0`.
+* Placed timing misses by 11.2 ns (record `runs/r3_placed_timing.rst`): the
+  flow's report times `test_mode` into the AXI ready outputs, the engine's
+  branch select fans out into the shared multiplier's first stage (-5.69 ns),
+  and the synchronized core reset misses recovery by 2.28 ns.
+* Clock trees, routing, GDS and the whole sign-off run.
+* One mutant survivor wants a better test: the window's tap landing position
+  for slot 0 (`rtl/pimc_window.sv`, `land_position`), which shows only when a
+  pairing after a `DELAY` write lands in the cycle of a TX sample with S = 0.
+* An impulse-response probe with `DELAY` written as 6 or 7 saw the response
+  one RX sample earlier than its own reading of the `DELAY` row of
+  `doc/interface.rst` predicts. The model's `delay` case, which changes D in
+  mid-traffic, passes bit-exact, so the probe's reading or the document's
+  wording is in doubt. The probe was kept out of the bench until the rule is
+  settled, and the bench sweeps D = 5 only.
 * 9 and 10 weights miss 300,000 updates per second with the serial
   process-noise schedule.
 
