@@ -19,8 +19,35 @@ r2     2026-12-22  placement,             ..        ..         ..               
                    repair stopped at
                    75 min
 r3     2026-12-23  detailed placement     -11.235   -2,941.39  +0.064                    1,210,808 (49.9%)
+r4     2026-12-23  detailed placement     -11.491   -2,766.55  +0.064                    1,210,672 (49.8%)
+r5     2026-12-23  detailed placement     -11.479   -2,745.37  +0.064                    1,214,301 (49.9%)
+r6     2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
+r7     2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
 =====  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
-Records: ``r1_timing_driven_placement.rst``, ``r2_high_fanout_repair.rst``
-and ``r3_placed_timing.rst``. Two dots mean the run stopped before the
-figure was measured.
+The slack columns hold the flow constraints, which leave ``scan_en`` and
+``test_mode`` free. With ``test_mode`` held at 0 the worst setup slack at
+the slow corner was -5.688 ns in r3, -5.707 ns in r4 and -5.912 ns in r6;
+r5 was not measured so. From r7 on, the flow's timing report also holds
+both test inputs low, as in functional mode: -5.912 ns WNS and
+-2,315.62 ns TNS at the slow corner, +4.388 ns at the fast one, and its
+list of worst paths is the functional one. Runs r2 to r7 placed the same
+netlist of 168,020 cells.
+
+Records:
+
+* ``r1_timing_driven_placement.rst``: global placement runs without timing.
+* ``r2_high_fanout_repair.rst``: the scan enable gets a tiled buffer tree,
+  and the spare grid follows the cell area.
+* ``r3_placed_timing.rst``: the first placed timing and its three causes.
+* ``r3_reset_distribution.rst``: every wide net that is no clock gets the
+  tree (r4).
+* ``r4_tie_cells_and_rtl_paths.rst``: one tie cell for each tied input (r5),
+  and the RTL paths that set the slack.
+
+Run r6 repaired slew and capacitance with a 10 % margin and left no pin
+over a slew, capacitance or fanout limit (251 pins in r5, by at most
+0.03 ns). Run r7 only added the functional figures to the report, and
+repeated r6 exactly at 4 threads. From the netlist to the placed database
+r7 took 9.2 minutes: floorplan 27 s, global placement 175 s, spares and
+scan 26 s, placement 326 s.

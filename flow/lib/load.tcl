@@ -189,7 +189,7 @@ proc buffer_by_tile {net master_name tile prefix} {
     return $buffers
 }
 
-# Buffer every net with more than a threshold of loads, except clocks, in two levels by location
+# Buffer every net with more than a threshold of loads, except clocks, by 40 um and 480 um tiles
 # repair_design ran for over an hour on the 11,000 loads of the scan enable, and chained
 # buffers 6 ns deep along the core reset; a tiled tree takes seconds and leaves it small nets.
 proc buffer_high_fanout {threshold} {
@@ -213,7 +213,7 @@ proc buffer_high_fanout {threshold} {
         set name [$net getName]
         set loads [llength [$net getITerms]]
         set prefix [regsub -all {[^A-Za-z0-9]+} $name _]
-        set leaves [buffer_by_tile $net sky130_fd_sc_hd__buf_4 60.0 ${prefix}_leaf]
+        set leaves [buffer_by_tile $net sky130_fd_sc_hd__buf_4 40.0 ${prefix}_leaf]
         set branches [buffer_by_tile $net sky130_fd_sc_hd__buf_8 480.0 ${prefix}_branch]
         stage_log "buffered $name: $loads loads, [llength $leaves] leaf and [llength $branches] branch buffers"
     }

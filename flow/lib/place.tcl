@@ -5,11 +5,16 @@ source flow/lib/report.tcl
 set stage_start [clock seconds]
 open_stage $build_dir/3_2_dft.odb
 
+# Give every tied input of the logic its own tie cell beside it
+# Synthesis leaves one tie cell for all SRAM port 1 inputs across the die; spare ties are dont_touch and stay.
+repair_tie_fanout -separation 0 $tie_master/LO
+repair_tie_fanout -separation 0 $tie_master/HI
+
 # Buffer the widest nets, then repair slew, capacitance and fanout
 buffer_high_fanout $high_fanout_threshold
 connect_supplies
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 stage_log "repair_design done after [expr {[clock seconds] - $stage_start}] s"
 
 # Legalize, keeping tie cells apart from their neighbours

@@ -1,17 +1,29 @@
 # Stage reports
 
-# Write setup and hold figures for every corner, and the worst setup paths at the slow one
-proc report_stage_timing {stage} {
-    global build_dir corners setup_corner hold_corner report_path_count
-    set summary [open $build_dir/reports/${stage}_timing.txt w]
-    puts $summary [format "%-14s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+# Write one line of setup and hold figures for each corner
+proc report_corner_lines {summary label} {
+    global corners
     foreach corner $corners {
-        set line [format "%-14s %10.3f %12.2f %10.3f %12.2f" $corner \
+        set line [format "%-14s %10.3f %12.2f %10.3f %12.2f %s" $corner \
             [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min] $label]
         puts $summary $line
         stage_log "timing $line"
     }
+}
+
+# Write setup and hold figures for every corner, and the worst functional setup paths at the slow one
+proc report_stage_timing {stage} {
+    global build_dir setup_corner hold_corner report_path_count functional_low_ports
+    set summary [open $build_dir/reports/${stage}_timing.txt w]
+    puts $summary [format "%-14s %10s %12s %10s %12s %s" corner setup_wns setup_tns hold_wns hold_tns constraints]
+    report_corner_lines $summary flow
+
+    # Time the functional mode too, where the test inputs are held low
+    foreach port $functional_low_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+    report_corner_lines $summary functional
     close $summary
     report_checks -path_delay max -scenes $setup_corner -group_path_count $report_path_count -sort_by_slack \
         -fields {slew capacitance fanout} -digits 3 > $build_dir/reports/${stage}_setup_paths.rpt
@@ -20,6 +32,9 @@ proc report_stage_timing {stage} {
     report_checks -path_delay min -scenes $hold_corner -group_path_count $report_path_count -sort_by_slack \
         -digits 3 > $build_dir/reports/${stage}_hold_paths.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${stage}_drv.rpt
+    foreach port $functional_low_ports {
+        unset_case_analysis [get_ports $port]
+    }
 }
 
 proc report_stage_area {stage} {

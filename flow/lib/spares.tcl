@@ -194,7 +194,7 @@ proc insert_spares {} {
     set pitch_um [expr {min($spare_pitch, $share_pitch)}]
     set pitch [dbu $pitch_um]
     stage_log [format "spare grid pitch %.1f um, groups of %.1f um2 on average" $pitch_um $group_area]
-    set types {small wide}
+    set types [dict keys $spare_types]
     set count 0
 
     # Grid groups, the two types alternating

@@ -59,6 +59,8 @@ set macro_grid_halo 2.0
 set place_density 0.50
 set conb_padding 1
 set high_fanout_threshold 200
+# Repair to 10% inside the slew and capacitance limits, so that legalization leaves none over them.
+set repair_margin 10
 
 # Scan
 # Chains 0 to 14 take the clk registers and chain 15 the axi_clk registers, as the constraints expect.
@@ -92,4 +94,6 @@ set spare_saturation_groups 4
 set spare_saturation_type wide
 
 # Reports
+# The flow constraints leave the test inputs free; functional timing holds them low.
+set functional_low_ports {scan_en test_mode}
 set report_path_count 10

@@ -19,13 +19,13 @@ clock trees and routing).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 (placed: >= -0.64 ns) | -11.235 ns (-5.69 ns on register paths), TNS -2,941 ns | r3, placed |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 (placed: >= -0.64 ns) | -5.912 ns, TNS -2,315.62 ns (functional mode) | r7, placed |
 | hold at ff, 1.95 V, -40 C | slack >= 0 | +0.064 ns | r3, placed |
 | RX sample to residual | <= 10 cycles | 8 cycles | bench, all runs |
 | innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | bench, `workload` |
 | measurement updates per branch | >= 300,000 /s | 345,988 /s | bench, `workload` |
 | synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 168,020 | `synth`, 2026-12-22 |
-| utilization at the floorplan | 46% | 46%, 49.9% after repair and spares | r3 |
+| utilization at the floorplan | 46% | 46%, 50.3% after repair and spares | r7 |
 | spare cells | about 2.5% of cell area, every row point within 100 um | 2.46%, 81.7 um | CI floorplan check, 2026-12-23 |
 | static IR drop per rail | <= 3% | not run yet | |
 
@@ -54,10 +54,12 @@ judges them:
   the multipliers onto the kit's full adders gave 132,257 cells but missed
   the clock by 7 ns before placement. `NUM_WEIGHTS` moves the count by little
   (163,495 cells at 6, 170,763 at 10).
-* Placed timing misses by 11.2 ns (record `runs/r3_placed_timing.rst`): the
-  flow's report times `test_mode` into the AXI ready outputs, the engine's
-  branch select fans out into the shared multiplier's first stage (-5.69 ns),
-  and the synchronized core reset misses recovery by 2.28 ns.
+* Placed timing misses by 5.9 ns in functional mode (runs r3 to r7): the
+  first stage of each multiplier is too deep, worst from the engine's branch
+  select into its shared complex multiplier. The RTL must register the
+  selected operands or give the multipliers a third stage. The flow's own
+  constraints leave `test_mode` free, which times the reset bypass into the
+  AXI ready outputs (-11.7 ns); functional mode has no such path.
 * Clock trees, routing, GDS and the whole sign-off run.
 * One mutant survivor wants a better test: the window's tap landing position
   for slot 0 (`rtl/pimc_window.sv`, `land_position`), which shows only when a
