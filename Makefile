@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build/pimc
 
-.PHONY: all model cases bench ci clean
+.PHONY: all model cases bench ci signoff power-sources clean
 
 all: place
 
@@ -22,6 +22,7 @@ bench:
 
 include flow/synth.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # Continuous integration: RTL checks, flow through global placement with spares
 # and chains, early sign-off and the floorplan check
@@ -30,6 +31,20 @@ ci:
 	$(MAKE) ci-place
 	$(SIGNOFF) run signoff/pimc.toml --early $(BUILD)/3_2_dft.odb -j 8 --out build/signoff/ci-early
 	$(MAKE) check-floorplan
+
+# Every stage from the sources to GDS, the whole sign-off in both modes, and the project's own checks.
+# Each step runs even when one before it fails, and the target fails if any of them did.
+signoff: gds
+	@failed=0; \
+	$(SIGNOFF) run signoff/pimc.toml -j 8 --out build/signoff/pimc || failed=1; \
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) scan-shift scan-shift-bad SIM_ODB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) four-state four-state-bad SIM_ODB=$(BUILD)/6_final.odb || failed=1; \
+	exit $$failed
+
+# Feed points of the drop analysis, from the floorplan's met5 straps
+power-sources: $(BUILD)/2_floorplan.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 
 clean:
 	rm -rf build/pimc build/signoff

@@ -70,7 +70,8 @@
       "+test=silent",
       "+test=resets",
       "+test=axi",
-      "+test=gainstep"
+      "+test=gainstep",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

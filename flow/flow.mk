@@ -10,6 +10,7 @@ FLOW_SDC_INPUTS ?= $(FLOW_SDC) constraints/pimc_func.sdc
 FLOW_VIEWS_TARGET ?= views
 FLOW_THREADS ?= 4
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 FLOW_ENV = FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) \
 	FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC="$(FLOW_SDC)"
@@ -23,23 +24,71 @@ define run_stage
 		-log $(FLOW_BUILD)/logs/$(2).log $(1) | { grep --line-buffered -E '^\[flow\]|ERROR|^Error' || true; }
 endef
 
-.PHONY: floorplan place ci-place check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts grt route final gds FORCE
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SETUP) flow/lib/floorplan.tcl flow/lib/pdn.tcl \
-		flow/lib/scan.tcl flow/$(FLOW_BLOCK)/floorplan.tcl | $(FLOW_VIEWS_TARGET)
+# Inputs of each stage. A stage runs again when the content of one of them changes, not its date.
+STAGE_INPUTS_2_floorplan := $(FLOW_NETLIST) $(FLOW_SETUP) flow/lib/floorplan.tcl flow/lib/pdn.tcl \
+	flow/lib/scan.tcl flow/$(FLOW_BLOCK)/floorplan.tcl
+STAGE_INPUTS_3_1_gpl := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/global_place.tcl
+STAGE_INPUTS_3_2_dft := $(FLOW_BUILD)/3_1_gpl.odb $(FLOW_SETUP) flow/lib/dft.tcl flow/lib/spares.tcl flow/lib/scan.tcl
+STAGE_INPUTS_3_place := $(FLOW_BUILD)/3_2_dft.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/place.tcl flow/lib/report.tcl
+STAGE_INPUTS_4_cts := $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/cts.tcl flow/lib/clock_balance.tcl flow/lib/report.tcl \
+	flow/$(FLOW_BLOCK)/clock.tcl
+STAGE_INPUTS_5_1_grt := $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl \
+	flow/$(FLOW_BLOCK)/route.tcl
+STAGE_INPUTS_5_2_route := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SETUP) flow/lib/detail_route.tcl flow/$(FLOW_BLOCK)/route.tcl
+STAGE_INPUTS_6_final := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl \
+	flow/$(FLOW_BLOCK)/route.tcl
+
+FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 6_final
+$(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_BUILD)/stamps/$(stage).inputs: $(STAGE_INPUTS_$(stage))))
+
+# Rewrite a stage's stamp only when the checksums of its inputs change
+$(FLOW_BUILD)/stamps/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/2_floorplan.inputs | $(FLOW_VIEWS_TARGET)
 	$(call run_stage,flow/lib/floorplan.tcl,2_floorplan)
 
-$(FLOW_BUILD)/3_1_gpl.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SDC_INPUTS) flow/lib/global_place.tcl
+$(FLOW_BUILD)/3_1_gpl.odb: $(FLOW_BUILD)/stamps/3_1_gpl.inputs
 	$(call run_stage,flow/lib/global_place.tcl,3_1_gpl)
 
-$(FLOW_BUILD)/3_2_dft.odb: $(FLOW_BUILD)/3_1_gpl.odb flow/lib/dft.tcl flow/lib/spares.tcl flow/lib/scan.tcl
+$(FLOW_BUILD)/3_2_dft.odb: $(FLOW_BUILD)/stamps/3_2_dft.inputs
 	$(call run_stage,flow/lib/dft.tcl,3_2_dft)
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_2_dft.odb flow/lib/place.tcl flow/lib/report.tcl
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/3_place.inputs
 	$(call run_stage,flow/lib/place.tcl,3_place)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/stamps/4_cts.inputs
+	$(call run_stage,flow/lib/cts.tcl,4_cts)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/5_1_grt.inputs
+	$(call run_stage,flow/lib/global_route.tcl,5_1_grt)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/5_2_route.inputs
+	$(call run_stage,flow/lib/detail_route.tcl,5_2_route)
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/stamps/6_final.inputs
+	$(call run_stage,flow/lib/finish.tcl,6_final)
+
+# Stream the layout with the kit's cell and SRAM layouts
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(wildcard $(FLOW_VIEWS)/*.lef)
+GDS_INPUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/lib/gds.py
+	$(PYTHON_EXE) flow/lib/gds.py $(FLOW_BLOCK) $< $@ "$(GDS_LEFS)" "$(GDS_INPUTS)" \
+		$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 
 # Global placement with spares and chains, then the checks that every landing must pass
 ci-place: $(FLOW_BUILD)/3_2_dft.odb

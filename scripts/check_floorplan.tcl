@@ -110,6 +110,47 @@ proc source_port {net through_gates} {
     return ""
 }
 
+# Layer names of a wire shape, or of both sides of a via
+proc shape_layers {shape block_via_method} {
+    if {![$shape isVia]} {
+        return [list [[$shape getTechLayer] getName]]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape $block_via_method]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Every routed shape of a net as {layers x1 y1 x2 y2}, signal wires and special wires alike
+proc net_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set layers [shape_layers $shape getVia]
+                lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        $path_shape -delete
+        $path -delete
+        $paths -delete
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layers [shape_layers $box getBlockVia]
+            lappend shapes [list $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+
 proc name_matches {patterns name} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
@@ -213,6 +254,39 @@ foreach inst [$block getInsts] {
     }
 }
 check "keep-out cells" [expr {[llength $intruders] == 0}] "[llength $intruders] instances inside [lrange $intruders 0 4]"
+
+# Routed shapes on met1 to met3 over the monitor, vias included
+set routed_nets 0
+set supply_shapes 0
+set keepout_shapes {}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    if {!$supply && [$net getWire] ne "NULL"} {
+        incr routed_nets
+    }
+    foreach shape [net_shapes $net] {
+        lassign $shape layers x1 y1 x2 y2
+        if {$supply} {
+            incr supply_shapes
+        }
+        set blocked 0
+        foreach layer_name $layers {
+            if {$layer_name in {met1 met2 met3}} {
+                set blocked 1
+            }
+        }
+        if {$blocked && $x1 < $keep_x2 && $keep_x1 < $x2 && $y1 < $keep_y2 && $keep_y1 < $y2} {
+            lappend keepout_shapes "[$net getName] [join $layers -]"
+        }
+    }
+}
+if {$routed_nets == 0} {
+    set detail "no signal routing yet, $supply_shapes supply shapes checked"
+} else {
+    set detail "$routed_nets routed signal nets and $supply_shapes supply shapes checked"
+}
+check "keep-out wires" [expr {[llength $keepout_shapes] == 0}] \
+    "$detail, [llength $keepout_shapes] on met1 to met3 over the monitor [lrange $keepout_shapes 0 4]"
 
 # Rows: none under the keep-out, none shorter than the tap rule
 set short_rows 0
@@ -350,12 +424,9 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
-                incr met5_signal
-            }
+    foreach shape [net_shapes $net] {
+        if {[lindex $shape 0] eq "met5"} {
+            incr met5_signal
         }
     }
 }

@@ -1,4 +1,4 @@
-include = "signoff/pimc.limits.toml"
+include = ["signoff/pimc.limits.toml", "signoff/pimc_power.toml"]
 design = "design.json"
 patience = 4
 

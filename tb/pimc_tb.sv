@@ -325,6 +325,7 @@ module pimc_tb;
   int traffic_next_tx = -1;
   int traffic_pattern = 0;
   int traffic_rx_due[$];
+  int traffic_rx_skip = 0;
 
   // Quiet traffic with zero RX and TX data but for one impulse sample
   bit traffic_quiet = 0;
@@ -332,10 +333,12 @@ module pimc_tb;
   int quiet_tx_cycles[$];
   int quiet_rx_cycles[$];
 
-  // Gap modes: 0 every 5 cycles, 1 the 78.75/15.36 pattern, 2 random 5 to 7
+  // Gap modes: 0 every 5 cycles, 1 the 78.75/15.36 pattern, 2 random 5 to 7, 3 every 6 cycles
   function automatic int traffic_gap();
     int gap;
-    if (traffic_gap_mode == 1) begin
+    if (traffic_gap_mode == 3) begin
+      gap = 6;
+    end else if (traffic_gap_mode == 1) begin
       traffic_pattern = traffic_pattern + 65;
       gap = 5;
       if (traffic_pattern >= 512) begin
@@ -363,7 +366,10 @@ module pimc_tb;
         end else begin
           drive_tx_random();
         end
-        traffic_rx_due.push_back(cycle + traffic_rx_offset);
+        if (traffic_rx_skip > 0)
+          traffic_rx_skip--;
+        else
+          traffic_rx_due.push_back(cycle + traffic_rx_offset);
         traffic_next_tx = cycle + traffic_gap();
       end
     end
@@ -1330,6 +1336,9 @@ module pimc_tb;
   localparam logic [63:0] IMPULSE = {16'sd4000, 16'sd9000, -16'sd7000, 16'sd12000};
   logic [63:0] impulse_response[2];
 
+  // TX samples of the quiet part sent before its first RX sample
+  int quiet_rx_skip = 0;
+
   // Fill the window with random samples, raise cancel_en with no traffic, then send one impulse
   task automatic impulse_run(input int gap_mode, input int rx_offset, input int delay_cycle,
                              input logic [31:0] delay_value, output int delay_edge);
@@ -1349,6 +1358,7 @@ module pimc_tb;
     capture_on = 1;
     traffic_quiet = 1;
     traffic_impulse = IMPULSE;
+    traffic_rx_skip = quiet_rx_skip;
     traffic_start(gap_mode, rx_offset);
     if (delay_cycle >= 0) begin
       wait_cycles(delay_cycle);
@@ -1465,6 +1475,28 @@ module pimc_tb;
       end
     end
     note("pairing: DELAY of 5 written at 14 points around the impulse, RX offsets 0 to 5");
+
+    // DELAY writes again with samples 6 cycles apart
+    for (int offset = 0; offset < 2; offset++) begin
+      for (int write_cycle = 0; write_cycle < 40; write_cycle += 2) begin
+        impulse_run(3, offset, write_cycle, 5, delay_edge);
+        check_quiet(delay_edge, 5, $sformatf("gap 6, RX offset %0d, D 5 written at edge %0d", offset, delay_edge));
+      end
+    end
+    note("pairing: DELAY of 5 written at 20 points with samples 6 cycles apart, RX offsets 0 and 1");
+
+    // Pairing held pending while 1 to 8 TX samples arrive after the rise
+    for (int gap_mode = 0; gap_mode < 4; gap_mode += 3) begin
+      for (int skip = 1; skip <= 8; skip++) begin
+        for (int offset = 0; offset < 5; offset += 2) begin
+          quiet_rx_skip = skip;
+          impulse_run(gap_mode, offset, -1, 32'h5, delay_edge);
+          quiet_rx_skip = 0;
+          check_quiet(-1, 5, $sformatf("gap mode %0d, RX offset %0d, first RX after %0d TX samples", gap_mode, offset, skip));
+        end
+      end
+    end
+    note("pairing: first RX sample 1 to 8 TX samples after the rise, RX offsets 0, 2 and 4, gaps of 5 and 6 cycles");
     reg_write(REG_DELAY, 32'h5);
   endtask
 
@@ -2090,6 +2122,19 @@ module pimc_tb;
       end
       reg_write(setting_addr[setting], setting_reset[setting]);
     end
+
+    // CONTROL holds its fields in byte 0 alone
+    held = 32'h0;
+    reg_write(REG_CONTROL, held);
+    for (int k = 0; k < 16; k++) begin
+      strb = 4'(k);
+      value = {29'($urandom), ~held[2:0]};
+      reg_write_strobe(REG_CONTROL, value, strb);
+      if (strb[0])
+        held = {29'h0, value[2:0]};
+      reg_check(REG_CONTROL, held, 32'hFFFFFFFF, $sformatf("CONTROL after strobe %b", strb));
+    end
+    reg_write(REG_CONTROL, 32'h0);
   endtask
 
   task automatic axi_delay_clamp();
@@ -2133,6 +2178,8 @@ module pimc_tb;
     reg_check(REG_STATUS, 32'h3, 32'h3, "both overrun flags set");
     reg_write(REG_STATUS, 32'h0);
     reg_check(REG_STATUS, 32'h3, 32'h3, "STATUS after writing 0");
+    reg_write_strobe(REG_STATUS, 32'hFFFFFFFF, 4'b1110);
+    reg_check(REG_STATUS, 32'h3, 32'h3, "STATUS after writing ones with strobe 1110");
     reg_write(REG_STATUS, 32'h1);
     reg_check(REG_STATUS, 32'h2, 32'h3, "STATUS after clearing tx_overrun");
     reg_write(REG_STATUS, 32'h2);
@@ -2224,9 +2271,132 @@ module pimc_tb;
     drive_rx_random();
     wait_cycles(RX_LATENCY_LIMIT + 4);
     check_status_counts("SPACING at 250 and 300 cycles:", 0);
+
+    // Any write clears, also one with every strobe low
+    reg_write_strobe(REG_SPACING, 32'h0, 4'h0);
+    spacing_least = 255;
+    spacing_greatest = 0;
+    reg_check(REG_SPACING, 32'h000000FF, 32'hFFFFFFFF, "SPACING after a write with strobe 0000");
+    axi_spacing_clear_event();
+  endtask
+
+  // SPACING clear against an RX sample in each cycle around it: the sample of the clearing edge is kept
+  task automatic axi_spacing_clear_event();
+    write_result_t result;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int start;
+    int tx_cycle;
+    int rx_cycle;
+    int distance;
+    note("axi: SPACING clear against an RX sample in each cycle around it (the sample wins)");
+    for (int offset = -6; offset <= 12; offset++) begin
+      wait_cycles(12);
+      drive_tx_random();
+      tx_cycle = cycle;
+      wait_cycles(40);
+      drive_rx_random();
+      wait_cycles(8);
+      wait_even();
+      start = cycle + 10;
+      fork
+        begin
+          wait_until(start);
+          axi_write_full(REG_SPACING, 32'h0, 4'hf, 0, 0, result);
+        end
+        begin
+          wait_until(start + offset);
+          drive_rx_random();
+          rx_cycle = cycle;
+        end
+      join
+      wait_cycles(12);
+      reg_read(REG_SPACING, value);
+      distance = rx_cycle - tx_cycle;
+      expected = (offset >= W1C_FIRST_KEPT) ? {16'h0, 8'(distance), 8'(distance)} : 32'h000000FF;
+      if (value !== expected)
+        report_error($sformatf("SPACING 0x%08h with an RX sample %0d cycles after the clearing write rises, expected 0x%08h",
+                               value, offset, expected));
+    end
     reg_write(REG_SPACING, 32'h0);
     spacing_least = 255;
     spacing_greatest = 0;
+  endtask
+
+  // Sample the AXI ports just before the next axi_clk edge
+  task automatic axi_before_edge();
+    @(negedge clk);
+    @(tick);
+    @(negedge clk);
+  endtask
+
+  // Responses wait for BREADY and RREADY, and a read returns the value sampled at its handshake
+  task automatic axi_held_responses();
+    logic [31:0] value;
+    logic [31:0] replaced;
+    note("axi: BVALID and RVALID with their responses held while BREADY and RREADY stay low");
+    value = $urandom;
+    replaced = ~value;
+
+    // Write with BREADY low
+    wait_even();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_NCO_STEP;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hf;
+    s_axi_bready = 1'b0;
+    axi_before_edge();
+    if (!(s_axi_awready && s_axi_wready))
+      report_error("idle slave not ready for a write");
+    @(tick);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      axi_before_edge();
+      if (!s_axi_bvalid || s_axi_bresp != RESP_OKAY || s_axi_awready || s_axi_wready)
+        report_error($sformatf("write response %0d axi_clk cycles after the handshake with BREADY low: BVALID %0b BRESP %0d AWREADY %0b WREADY %0b",
+                               k + 1, s_axi_bvalid, s_axi_bresp, s_axi_awready, s_axi_wready));
+      @(tick);
+    end
+    s_axi_bready = 1'b1;
+    axi_before_edge();
+    @(tick);
+    s_axi_bready = 1'b0;
+    axi_before_edge();
+    if (s_axi_bvalid || !s_axi_awready || !s_axi_wready)
+      report_error("write response not taken with BREADY high, or the slave not ready after it");
+    @(tick);
+
+    // Read with RREADY low while the register is written again
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_NCO_STEP;
+    s_axi_rready = 1'b0;
+    axi_before_edge();
+    if (!s_axi_arready)
+      report_error("idle slave not ready for a read");
+    @(tick);
+    s_axi_arvalid = 1'b0;
+    fork
+      reg_write(REG_NCO_STEP, replaced);
+      for (int k = 0; k < 6; k++) begin
+        axi_before_edge();
+        if (!s_axi_rvalid || s_axi_rresp != RESP_OKAY || s_axi_rdata !== value || s_axi_arready)
+          report_error($sformatf("read response %0d axi_clk cycles after the handshake with RREADY low: RVALID %0b RRESP %0d data 0x%08h ARREADY %0b, expected 0x%08h",
+                                 k + 1, s_axi_rvalid, s_axi_rresp, s_axi_rdata, s_axi_arready, value));
+        @(tick);
+      end
+    join
+    s_axi_rready = 1'b1;
+    axi_before_edge();
+    @(tick);
+    s_axi_rready = 1'b0;
+    axi_before_edge();
+    if (s_axi_rvalid || !s_axi_arready)
+      report_error("read response not taken with RREADY high, or the slave not ready after it");
+    @(tick);
+    reg_check(REG_NCO_STEP, replaced, 32'hFFFFFFFF, "NCO_STEP written while a read response waited");
+    reg_write(REG_NCO_STEP, 32'h0);
   endtask
 
   // Counter read while it moves: the count as it stood before the handshake edge
@@ -2254,11 +2424,115 @@ module pimc_tb;
     axi_channel_order();
     axi_back_to_back();
     axi_byte_strobes();
+    axi_held_responses();
     axi_delay_clamp();
     axi_w1c_event();
     axi_spacing();
     axi_moving_counter();
     reads_during_core_reset();
+  endtask
+
+  // Directed run: engine weights at both rails, UPDATE_LAT at its limit
+
+  // TX branch 0 at (12000, 0) alone gives term 0 = (402, 0) at NCO phase 0 and zero for the other terms
+  localparam logic signed [15:0] RAIL_TX = 16'sd12000;
+  localparam int RAIL_BASIS = 402;
+  localparam logic signed [15:0] RAIL_RX = 16'sd30000;
+  localparam int RAIL_SAMPLES = 700;
+  localparam int RAIL_STEADY = 150;
+  localparam int UPDATE_LAT_LIMIT = 32'h0000FFFF;
+  localparam int LATENCY_GAP = 65600;
+
+  bit constant_stop = 0;
+  bit constant_done = 0;
+
+  // TX valids 5 cycles apart, each answered by an RX valid 2 cycles later
+  task automatic constant_stream(input int count);
+    constant_done = 0;
+    for (int k = 0; k < count && !constant_stop; k++) begin
+      drive_tx(RAIL_TX, 16'sd0, 16'sd0, 16'sd0);
+      wait_cycles(2);
+      drive_rx(RAIL_RX, 16'sd0, -RAIL_RX, 16'sd0, 1'b0, 1'b0);
+      wait_cycles(3);
+    end
+    constant_done = 1;
+  endtask
+
+  // Residual with both tap weights of term 0 at one rail
+  function automatic logic signed [15:0] rail_residual(input int rx, input int weight);
+    longint acc;
+    acc = 2 * longint'(weight) * RAIL_BASIS;
+    return 16'(rx - int'((acc + 1024) >>> 11));
+  endfunction
+
+  task automatic weight_rails();
+    logic [63:0] expected;
+    int first_steady;
+    note("limits: RX far beyond what the basis can cancel drives both tap weights of term 0 to the rails");
+    reg_write(REG_NCO_STEP, 32'h0);
+    reg_write(REG_DELAY, 32'h5);
+    reg_write(REG_P0, 32'h40000000);
+    reg_write(REG_CONTROL, 32'h7);
+    captured.delete();
+    capture_on = 1;
+    constant_stream(RAIL_SAMPLES);
+    wait_cycles(RX_LATENCY_LIMIT + 4);
+    capture_on = 0;
+
+    // Branch 0 weights at +8191 (broadcast) and branch 1 weights at -8192
+    expected = {16'sd0, rail_residual(-RAIL_RX, -8192), 16'sd0, rail_residual(RAIL_RX, 8191)};
+    first_steady = captured.size();
+    while (first_steady > 0 && captured[first_steady - 1] == expected)
+      first_steady--;
+    note($sformatf("limits: residuals %0d %0d from sample %0d of %0d", rail_residual(RAIL_RX, 8191),
+                   rail_residual(-RAIL_RX, -8192), first_steady, captured.size()));
+    if (captured.size() != RAIL_SAMPLES)
+      report_error($sformatf("limits: %0d residuals, expected %0d", captured.size(), RAIL_SAMPLES));
+    else if (first_steady > RAIL_SAMPLES - RAIL_STEADY)
+      report_error($sformatf("limits: last residual %0h, held from sample %0d, expected %0h over the last %0d samples",
+                             captured[captured.size() - 1], first_steady, expected, RAIL_STEADY));
+  endtask
+
+  // Stop the samples right after a commit, so that its weights wait for an est_start beyond 16 bits of cycles
+  task automatic update_latency_limit();
+    logic [31:0] latency_before;
+    logic [31:0] latency_after;
+    logic [31:0] updates_first;
+    logic [31:0] updates_now;
+    int stop_cycle;
+    note($sformatf("limits: UPDATE_LAT saturates at 0xFFFF when new weights wait %0d cycles for the next sample", LATENCY_GAP));
+    reg_read(REG_UPDATE_LAT, latency_before);
+    if (latency_before == 0 || latency_before >= UPDATE_LAT_LIMIT)
+      report_error($sformatf("limits: UPDATE_LAT 0x%08h while adapting, expected a figure below 0xFFFF", latency_before));
+    constant_stop = 0;
+    fork
+      constant_stream(400);
+      begin
+        reg_read(REG_UPDATES0, updates_first);
+        updates_now = updates_first;
+        while (updates_now == updates_first && !constant_done)
+          reg_read(REG_UPDATES0, updates_now);
+        constant_stop = 1;
+      end
+    join
+    stop_cycle = cycle;
+    if (updates_now == updates_first)
+      report_error("limits: no commit of branch 0 seen in 400 samples");
+    wait_cycles(LATENCY_GAP);
+    reg_read(REG_UPDATE_LAT, latency_after);
+    if (latency_after != latency_before)
+      report_error($sformatf("limits: UPDATE_LAT 0x%08h with no sample since cycle %0d, expected 0x%08h before the adoption",
+                             latency_after, stop_cycle, latency_before));
+    constant_stop = 0;
+    constant_stream(1);
+    wait_cycles(RX_LATENCY_LIMIT + 4);
+    reg_check(REG_UPDATE_LAT, UPDATE_LAT_LIMIT, 32'hFFFFFFFF, $sformatf("UPDATE_LAT after new weights waited %0d cycles", LATENCY_GAP));
+  endtask
+
+  task automatic run_limits();
+    watchdog_cycles = 90000;
+    weight_rails();
+    update_latency_limit();
   endtask
 
   // Directed run: gain-step flags
@@ -2430,6 +2704,8 @@ module pimc_tb;
         watchdog_cycles = 20000;
         run_axi();
       end
+      // Weights at both rails, UPDATE_LAT saturated
+      "limits": run_limits();
       // Gain-step counting on every phase between the clocks
       "gainstep": begin
         watchdog_cycles = 20000;

@@ -175,7 +175,7 @@ proc buffer_by_tile {net master_name tile prefix} {
         set count [llength $members($key)]
         set name ${prefix}_[llength $buffers]
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
         foreach iterm $members($key) {

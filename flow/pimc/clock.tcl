@@ -3,8 +3,6 @@
 # Tree cells and wires
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_sink_cluster_size 25
-set clock_sink_cluster_diameter 60
 set clock_wire_layer met3
 
 # One tree for each clock port
@@ -16,8 +14,19 @@ set clock_ports {clk axi_clk}
 # Their clock pins are taken off before the tree is built and joined to the register tree after it.
 set clock_sram_pins {*u_macro/clk0}
 
+# Balancing after the tree
+# axi_clk has a tree of its own, about 3 ns shorter than that of clk, and the gated branches of clk
+# spread over 2.5 ns. Each branch is delayed to the 90th percentile of the register arrivals.
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_percentile 90
+set clock_balance_tolerance 0.15
+set clock_balance_stage_delay 0.25
+set clock_balance_passes 3
+
 # Repair after the tree
 # The constraints are read again once the tree exists, so that the port budgets follow it.
 set clock_tree_built_variable ::clock_tree_built
 set clock_hold_margin 0.05
 set clock_setup_margin 0.0
+set clock_setup_passes 10
+set clock_hold_buffer_percent 10

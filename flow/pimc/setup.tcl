@@ -97,3 +97,4 @@ set spare_saturation_type wide
 # The flow constraints leave the test inputs free; functional timing holds them low.
 set functional_low_ports {scan_en test_mode}
 set report_path_count 10
+

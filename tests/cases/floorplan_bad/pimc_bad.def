@@ -27,6 +27,7 @@ PINS 2 ;
 END PINS
 NETS 2 ;
     - tx_valid ( PIN tx_valid ) + USE SIGNAL ;
-    - rx_valid ( PIN rx_valid ) + USE SIGNAL ;
+    - rx_valid ( PIN rx_valid ) + USE SIGNAL
+      + ROUTED met2 ( 1000000 920000 ) ( 1000000 1020000 ) ;
 END NETS
 END DESIGN

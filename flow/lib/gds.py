@@ -1,0 +1,49 @@
+# Stream out the final layout
+
+import os
+import sys
+
+import klayout.db as db
+
+design, def_file, gds_file = sys.argv[1:4]
+lef_files = sys.argv[4].split()
+gds_inputs = sys.argv[5].split()
+tech_file = sys.argv[6]
+
+# Read the routed DEF with every LEF given by absolute path
+tech = db.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+print(f"gds: reading {def_file}")
+layout.read(def_file, options)
+top_index = layout.cell(design).cell_index()
+
+# Empty the LEF abstracts, keeping the vias that the DEF reader made
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# Merge the cells' and macros' layouts
+for path in gds_inputs:
+    print(f"gds: merging {path}")
+    layout.read(path)
+
+# Keep the top cell and what it uses
+output = db.Layout()
+output.dbu = layout.dbu
+top = output.create_cell(design)
+top.copy_tree(layout.cell(design))
+errors = 0
+for cell in output.each_cell():
+    if cell.is_empty():
+        print(f"gds: ERROR cell {cell.name} has no layout")
+        errors += 1
+    elif cell.name != design and cell.parent_cells() == 0:
+        print(f"gds: ERROR cell {cell.name} is not used")
+        errors += 1
+output.write(gds_file)
+print(f"gds: wrote {gds_file} with {errors} errors")
+sys.exit(1 if errors else 0)
