@@ -5,14 +5,18 @@
     "rtl/reset_sync.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
+    "rtl/pimc_carry_save.sv",
+    "rtl/pimc_kalman_booth.sv",
     "rtl/pimc_kalman_mult.sv",
     "rtl/pimc_kalman_square.sv",
     "rtl/pimc_kalman_cmul.sv",
     "rtl/pimc_kalman_rotate.sv",
     "rtl/pimc_kalman_scale.sv",
     "rtl/pimc_isqrt.sv",
+    "rtl/pimc_rsqrt_normalize.sv",
     "rtl/pimc_rsqrt.sv",
     "rtl/pimc_kalman.sv",
+    "rtl/pimc_booth_rows.sv",
     "rtl/pimc_basis_product.sv",
     "rtl/pimc_basis_combine.sv",
     "rtl/pimc_basis_cordic.sv",

@@ -33,6 +33,7 @@ module pimc_basis_cordic (
   logic signed [17:0] load_x;
   logic signed [17:0] load_y;
 
+  logic [6:2]         a_select;
   logic signed [17:0] a_x;
   logic signed [17:0] a_y;
   logic signed [29:0] a_z;
@@ -45,6 +46,7 @@ module pimc_basis_cordic (
   logic signed [17:0] a_next_y;
   logic signed [29:0] a_next_z;
 
+  logic [11:7]        b_select;
   logic signed [17:0] b_x;
   logic signed [17:0] b_y;
   logic signed [24:0] b_z;
@@ -57,6 +59,7 @@ module pimc_basis_cordic (
   logic signed [17:0] b_next_y;
   logic signed [24:0] b_next_z;
 
+  logic [15:12]       c_select;
   logic signed [17:0] c_x;
   logic signed [17:0] c_y;
   logic signed [19:0] c_z;
@@ -144,11 +147,9 @@ module pimc_basis_cordic (
     a_shift_y = '0;
     a_angle = '0;
     for (int i = 2; i <= 6; i++) begin
-      if (stage[i]) begin
-        a_shift_x = a_x >>> i;
-        a_shift_y = a_y >>> i;
-        a_angle = 30'(ANGLE[i]);
-      end
+      a_shift_x = a_shift_x | ({18{a_select[i]}} & 18'(a_x >>> i));
+      a_shift_y = a_shift_y | ({18{a_select[i]}} & 18'(a_y >>> i));
+      a_angle = a_angle | ({30{a_select[i]}} & 30'(ANGLE[i]));
     end
     if (a_z[29]) begin
       a_next_x = a_x + a_shift_y;
@@ -167,6 +168,11 @@ module pimc_basis_cordic (
     .scan_en (scan_en),
     .gclk    (a_clk)
   );
+
+  // Register the iteration of each unit on its own clock, a cycle ahead
+  always_ff @(posedge a_clk) begin
+    a_select <= {stage[5:2], accept};
+  end
 
   always_ff @(posedge a_clk) begin
     if (accept) begin
@@ -188,11 +194,9 @@ module pimc_basis_cordic (
     b_shift_y = '0;
     b_angle = '0;
     for (int i = 7; i <= 11; i++) begin
-      if (stage[i]) begin
-        b_shift_x = b_x >>> i;
-        b_shift_y = b_y >>> i;
-        b_angle = 25'(ANGLE[i]);
-      end
+      b_shift_x = b_shift_x | ({18{b_select[i]}} & 18'(b_x >>> i));
+      b_shift_y = b_shift_y | ({18{b_select[i]}} & 18'(b_y >>> i));
+      b_angle = b_angle | ({25{b_select[i]}} & 25'(ANGLE[i]));
     end
     if (b_z[24]) begin
       b_next_x = b_x + b_shift_y;
@@ -211,6 +215,10 @@ module pimc_basis_cordic (
     .scan_en (scan_en),
     .gclk    (b_clk)
   );
+
+  always_ff @(posedge b_clk) begin
+    b_select <= stage[10:6];
+  end
 
   always_ff @(posedge b_clk) begin
     if (stage[6]) begin
@@ -232,11 +240,9 @@ module pimc_basis_cordic (
     c_shift_y = '0;
     c_angle = '0;
     for (int i = 12; i <= 15; i++) begin
-      if (stage[i]) begin
-        c_shift_x = c_x >>> i;
-        c_shift_y = c_y >>> i;
-        c_angle = 20'(ANGLE[i]);
-      end
+      c_shift_x = c_shift_x | ({18{c_select[i]}} & 18'(c_x >>> i));
+      c_shift_y = c_shift_y | ({18{c_select[i]}} & 18'(c_y >>> i));
+      c_angle = c_angle | ({20{c_select[i]}} & 20'(ANGLE[i]));
     end
     if (c_z[19]) begin
       c_next_x = c_x + c_shift_y;
@@ -255,6 +261,10 @@ module pimc_basis_cordic (
     .scan_en (scan_en),
     .gclk    (c_clk)
   );
+
+  always_ff @(posedge c_clk) begin
+    c_select <= stage[14:11];
+  end
 
   always_ff @(posedge c_clk) begin
     if (stage[11]) begin

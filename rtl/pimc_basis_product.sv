@@ -1,17 +1,33 @@
-// Basis multiplier, 18 x 16 in two halves
+// Basis multiplier, 19 x 16 in carry-save form
 
 module pimc_basis_product (
-  input  logic               clk,
-  input  logic signed [17:0] a,
+  input  logic signed [18:0] a,
   input  logic signed [15:0] b,
-  output logic signed [25:0] high,
-  output logic signed [25:0] low
+  output logic [35:0]        sum,
+  output logic [35:0]        carry
 );
 
-  // Split b so that each half-product fits one stage
-  always_ff @(posedge clk) begin
-    high <= a * $signed(b[15:8]);
-    low  <= a * $signed({1'b0, b[7:0]});
-  end
+  logic [8:0][35:0] rows;
+
+  pimc_booth_rows #(
+    .A_WIDTH (19),
+    .B_WIDTH (16),
+    .WIDTH   (36)
+  ) u_rows (
+    .multiplicand (a),
+    .multiplier   (b),
+    .negate       (1'b0),
+    .rows         (rows)
+  );
+
+  // Leave the carry-propagate add to the combiner in the next stage
+  pimc_carry_save #(
+    .COUNT (9),
+    .WIDTH (36)
+  ) u_tree (
+    .rows  (rows),
+    .sum   (sum),
+    .carry (carry)
+  );
 
 endmodule

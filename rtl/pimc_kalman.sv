@@ -79,6 +79,16 @@ module pimc_kalman #(
   } read_tag_t;
 
   typedef struct packed {
+    logic       column;
+    logic       read_a;
+    logic       read_b;
+    logic       cap_a;
+    logic       cap_b;
+    logic       sigma;
+    logic       vector;
+  } square_pick_t;
+
+  typedef struct packed {
     logic       valid;
     square_t    kind;
     logic       first;
@@ -118,13 +128,11 @@ module pimc_kalman #(
     round_weight = (rounded > 15'sd8191) ? 14'sd8191 : 14'(rounded);
   endfunction
 
-  function automatic logic signed [23:0] saturate24(input logic signed [30:0] value);
-    if (value > 31'sd8388607)
-      saturate24 = 24'sd8388607;
-    else if (value < -31'sd8388608)
-      saturate24 = -24'sd8388608;
+  function automatic logic signed [23:0] saturate_weight(input logic signed [39:0] sum);
+    if (sum[39:31] == {9{sum[39]}})
+      saturate_weight = sum[31:8];
     else
-      saturate24 = 24'(value);
+      saturate_weight = {sum[39], {23{!sum[39]}}};
   endfunction
 
   // Job control
@@ -161,6 +169,9 @@ module pimc_kalman #(
   logic        running_update;
   logic        running_noise;
   logic        running_init;
+  logic        read_bank;
+  logic        read_bank_next;
+  logic        root_from_square;
   logic [1:0]  adopt;
 
   // Detect adaptation enable edges
@@ -293,6 +304,28 @@ module pimc_kalman #(
 
   assign init_busy = (init_pending != 2'b00) || running_init;
 
+  // Follow the current bank one cycle ahead
+  // These copies of bank[branch] and of the noise job drive the read data and root input selects,
+  // which would otherwise wait for the decode of branch, bank and job.
+  always_comb
+    if (start)
+      read_bank_next = bank[start_branch];
+    else if (finish && job == JOB_UPDATE)
+      read_bank_next = !current_bank;
+    else if (finish && job == JOB_INIT)
+      read_bank_next = 1'b0;
+    else
+      read_bank_next = current_bank;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_bank <= 1'b0;
+      root_from_square <= 1'b0;
+    end else begin
+      read_bank <= read_bank_next;
+      root_from_square <= start ? start_noise : !job_end && running_noise;
+    end
+
   // Estimate capture
 
   logic               capture_clk;
@@ -413,7 +446,7 @@ module pimc_kalman #(
     .rdata (bank_rdata[1])
   );
 
-  assign rdata = bank_rdata[current_bank];
+  assign rdata = bank_rdata[read_bank];
 
   // Update column reads
   // Gaps after columns 1 and 2 keep four cycles between the gain updates of one row.
@@ -478,20 +511,27 @@ module pimc_kalman #(
 
   // Column sums and weight steps
 
-  logic               basis_clk;
-  logic signed [15:0] basis_r;
-  logic signed [16:0] basis_sum;
-  logic signed [16:0] basis_diff;
+  logic               pick_clk;
   logic [31:0]        basis_pick;
+  logic               weight_pick;
+  logic               x_clk;
+  rotate_tag_t [3:0]  rotate_tag;
   logic               weight_issue;
+  logic               weight_issue_next;
+  logic               y_pick_a;
+  logic               y_pick_b;
   logic               weight_stage [2];
   logic signed [15:0] x_r;
   logic signed [16:0] x_sum;
   logic signed [16:0] x_diff;
   logic signed [19:0] y_r;
   logic signed [19:0] y_i;
-  logic signed [37:0] cmul_r;
-  logic signed [37:0] cmul_i;
+  logic signed [36:0] cmul_shared;
+  logic signed [36:0] cmul_real;
+  logic signed [36:0] cmul_imag;
+  logic               base_clk;
+  logic signed [35:0] acc_base_i;
+  logic signed [35:0] acc_base_q;
   logic               acc_clk;
   logic signed [35:0] acc_i;
   logic signed [35:0] acc_q;
@@ -503,27 +543,56 @@ module pimc_kalman #(
   logic signed [19:0] last_k_i;
   logic signed [19:0] last_k_q;
 
-  assign basis_pick = basis_held[read_tag[1].row];
-
-  clock_gate u_basis_gate (
+  // Select h two cycles ahead
+  clock_gate u_pick_gate (
     .clk     (clk),
-    .enable  (read_tag[1].valid),
+    .enable  (read_tag[0].valid),
     .scan_en (scan_en),
-    .gclk    (basis_clk)
+    .gclk    (pick_clk)
   );
 
-  // Select h one cycle ahead
-  always_ff @(posedge basis_clk) begin
-    basis_r <= basis_pick[15:0];
-    basis_sum <= 17'(signed'(basis_pick[15:0])) + 17'(signed'(basis_pick[31:16]));
-    basis_diff <= 17'(signed'(basis_pick[31:16])) - 17'(signed'(basis_pick[15:0]));
+  always_ff @(posedge pick_clk)
+    basis_pick <= basis_held[read_tag[0].row];
+
+  // Register x as h or the normalized error
+  // Column reads and weight steps never overlap, and en is written at least two cycles before the
+  // first weight step, so x can be loaded one cycle ahead of its multiply.
+  assign weight_pick = rotate_tag[2].valid && rotate_tag[2].last_column;
+
+  clock_gate u_x_gate (
+    .clk     (clk),
+    .enable  (read_tag[1].valid || weight_pick),
+    .scan_en (scan_en),
+    .gclk    (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    x_r <= weight_pick ? en_i : basis_pick[15:0];
+    x_sum <= weight_pick ? en_sum : 17'(signed'(basis_pick[15:0])) + 17'(signed'(basis_pick[31:16]));
+    x_diff <= weight_pick ? en_diff : 17'(signed'(basis_pick[31:16])) - 17'(signed'(basis_pick[15:0]));
   end
 
-  assign x_r = weight_issue ? en_i : basis_r;
-  assign x_sum = weight_issue ? en_sum : basis_sum;
-  assign x_diff = weight_issue ? en_diff : basis_diff;
-  assign y_r = weight_issue ? last_k_i : 20'(signed'(rdata[15:0]));
-  assign y_i = weight_issue ? last_k_q : 20'(signed'(rdata[31:16]));
+  // Pick the y operand one cycle ahead
+  assign weight_issue_next = !job_end && weight_pick;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      weight_issue <= 1'b0;
+      y_pick_a <= 1'b1;
+      y_pick_b <= 1'b0;
+    end else begin
+      weight_issue <= weight_issue_next;
+      y_pick_a <= !weight_issue_next && !read_bank_next;
+      y_pick_b <= !weight_issue_next && read_bank_next;
+    end
+
+  assign y_r = ({20{weight_issue}} & last_k_i)
+             | ({20{y_pick_a}} & 20'(signed'(bank_rdata[0][15:0])))
+             | ({20{y_pick_b}} & 20'(signed'(bank_rdata[1][15:0])));
+
+  assign y_i = ({20{weight_issue}} & last_k_q)
+             | ({20{y_pick_a}} & 20'(signed'(bank_rdata[0][31:16])))
+             | ({20{y_pick_b}} & 20'(signed'(bank_rdata[1][31:16])));
 
   pimc_kalman_cmul u_cmul (
     .clk       (pipe_clk),
@@ -532,13 +601,28 @@ module pimc_kalman #(
     .x_diff    (x_diff),
     .y_r       (y_r),
     .y_i       (y_i),
-    .product_r (cmul_r),
-    .product_i (cmul_i)
+    .shared    (cmul_shared),
+    .real_part (cmul_real),
+    .imag_part (cmul_imag)
   );
 
   // Accumulate the column sum
-  assign acc_next_i = (read_tag[4].first ? 36'sd128 : acc_i) + 36'(cmul_r);
-  assign acc_next_q = (read_tag[4].first ? 36'sd128 : acc_q) + 36'(cmul_i);
+  // The base of the next step is the rounding constant after the last entry of a column and the
+  // running sum otherwise, so it is stored with each step instead of being picked in front of the adder.
+  assign acc_next_i = acc_base_i + 36'(cmul_shared) - 36'(cmul_real);
+  assign acc_next_q = acc_base_q + 36'(cmul_shared) + 36'(cmul_imag);
+
+  clock_gate u_base_gate (
+    .clk     (clk),
+    .enable  (start_update || read_tag[4].valid),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    acc_base_i <= (start_update || read_tag[4].last) ? 36'sd128 : acc_next_i;
+    acc_base_q <= (start_update || read_tag[4].last) ? 36'sd128 : acc_next_q;
+  end
 
   clock_gate u_acc_gate (
     .clk     (clk),
@@ -828,8 +912,13 @@ module pimc_kalman #(
 
   // Squarer pair
 
+  square_tag_t        square_next;
   square_tag_t        square_issue;
-  logic               column_square_last;
+  square_pick_t       pick_next;
+  square_pick_t       pick;
+  read_tag_t          cap_ahead;
+  slot_tag_t          slot_ahead;
+  rotate_tag_t        rotate_ahead;
   logic signed [28:0] square_first;
   logic signed [28:0] square_second;
   logic [40:0]        square_addend;
@@ -841,55 +930,67 @@ module pimc_kalman #(
   logic               vector_clk;
   logic signed [19:0] vector_i;
   logic signed [19:0] vector_q;
-  rotate_tag_t [3:0]  rotate_tag;
-  logic               column_square;
 
-  // Square each finished column sum
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      column_square <= 1'b0;
-    else
-      column_square <= read_tag[4].valid && read_tag[4].last && !job_end;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      column_square_last <= 1'b0;
-    else
-      column_square_last <= read_tag[4].last_column;
+  // Choose the next square and its operands one cycle ahead
+  // Column sums come first, then row sums, then the diagonal of a rotation step and its vector.
+  assign cap_ahead = job_end ? '0 : cap_tag[1];
+  assign slot_ahead = job_end ? '0 : slot_tag[1];
+  assign rotate_ahead = job_end ? '0 : rotate_tag[2];
 
   always_comb begin
-    square_issue = '0;
-    square_first = '0;
-    square_second = '0;
-    if (column_square) begin
-      square_issue.valid = 1'b1;
-      square_issue.kind = SQUARE_COLUMN;
-      square_issue.last_column = column_square_last;
-      square_first = 29'(acc_i >>> 8);
-      square_second = 29'(acc_q >>> 8);
-    end else if (cap_tag[2].valid) begin
-      square_issue.valid = 1'b1;
-      square_issue.kind = SQUARE_CAP;
-      square_issue.first = cap_tag[2].first;
-      square_issue.last = cap_tag[2].last;
-      square_first = 29'(signed'(rdata[15:0]));
-      square_second = 29'(signed'(rdata[31:16]));
-    end else if (slot_tag[2].valid && slot_tag[2].start) begin
-      square_issue.valid = 1'b1;
-      square_issue.kind = SQUARE_FIRST;
-      square_first = 29'(signed'(rdata[15:0]));
-      square_second = 29'(sigma);
-    end else if (slot_tag[2].valid && slot_tag[2].early) begin
-      square_issue.valid = 1'b1;
-      square_issue.kind = SQUARE_DIAG;
-      square_first = 29'(signed'(rdata[15:0]));
-    end else if (rotate_tag[3].valid && rotate_tag[3].critical) begin
-      square_issue.valid = 1'b1;
-      square_issue.kind = SQUARE_VECTOR;
-      square_first = 29'(last_k_i);
-      square_second = 29'(last_k_q);
+    square_next = '0;
+    pick_next = '0;
+    if (read_tag[4].valid && read_tag[4].last && !job_end) begin
+      square_next.valid = 1'b1;
+      square_next.kind = SQUARE_COLUMN;
+      square_next.last_column = read_tag[4].last_column;
+      pick_next.column = 1'b1;
+    end else if (cap_ahead.valid) begin
+      square_next.valid = 1'b1;
+      square_next.kind = SQUARE_CAP;
+      square_next.first = cap_ahead.first;
+      square_next.last = cap_ahead.last;
+      pick_next.read_a = !read_bank_next;
+      pick_next.read_b = read_bank_next;
+      pick_next.cap_a = !read_bank_next;
+      pick_next.cap_b = read_bank_next;
+    end else if (slot_ahead.valid && slot_ahead.start) begin
+      square_next.valid = 1'b1;
+      square_next.kind = SQUARE_FIRST;
+      pick_next.read_a = !read_bank_next;
+      pick_next.read_b = read_bank_next;
+      pick_next.sigma = 1'b1;
+    end else if (slot_ahead.valid && slot_ahead.early) begin
+      square_next.valid = 1'b1;
+      square_next.kind = SQUARE_DIAG;
+      pick_next.read_a = !read_bank_next;
+      pick_next.read_b = read_bank_next;
+    end else if (rotate_ahead.valid && rotate_ahead.critical) begin
+      square_next.valid = 1'b1;
+      square_next.kind = SQUARE_VECTOR;
+      pick_next.vector = 1'b1;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      square_issue <= '0;
+    else
+      square_issue <= square_next;
+
+  always_ff @(posedge clk)
+    pick <= pick_next;
+
+  assign square_first = ({29{pick.column}} & 29'(acc_i >>> 8))
+                      | ({29{pick.read_a}} & 29'(signed'(bank_rdata[0][15:0])))
+                      | ({29{pick.read_b}} & 29'(signed'(bank_rdata[1][15:0])))
+                      | ({29{pick.vector}} & 29'(last_k_i));
+
+  assign square_second = ({29{pick.column}} & 29'(acc_q >>> 8))
+                       | ({29{pick.cap_a}} & 29'(signed'(bank_rdata[0][31:16])))
+                       | ({29{pick.cap_b}} & 29'(signed'(bank_rdata[1][31:16])))
+                       | ({29{pick.sigma}} & 29'(sigma))
+                       | ({29{pick.vector}} & 29'(last_k_q));
 
   square_tag_t        square_stage;
   square_tag_t        square_out;
@@ -1006,10 +1107,13 @@ module pimc_kalman #(
   logic [1:0]  root_in_tag;
   logic        root_valid;
   logic [1:0]  root_tag;
+  logic        root_next_valid;
+  logic [1:0]  root_next_tag;
   logic [16:0] root_mant;
   logic [4:0]  root_shift;
   logic [17:0] root_norm;
   logic        column_ready;
+  logic        column_next;
   logic [17:0] c;
   logic signed [19:0] d_i;
   logic signed [20:0] d_sum;
@@ -1030,48 +1134,55 @@ module pimc_kalman #(
   end
 
   pimc_rsqrt u_rsqrt (
-    .clk       (clk),
-    .data_clk  (pipe_clk),
-    .rst_n     (rst_n),
-    .flush     (job_end),
-    .in_valid  (root_in_valid),
-    .in_tag    (root_in_tag),
-    .in_value  (running_noise ? square_sum[39:0] : alpha),
-    .out_valid (root_valid),
-    .out_tag   (root_tag),
-    .out_mant  (root_mant),
-    .out_shift (root_shift),
-    .out_norm  (root_norm),
-    .zero      (rsqrt_zero)
+    .clk            (clk),
+    .data_clk       (pipe_clk),
+    .rst_n          (rst_n),
+    .flush          (job_end),
+    .in_valid       (root_in_valid),
+    .in_tag         (root_in_tag),
+    .in_from_square (root_from_square),
+    .in_square      (square_sum[39:0]),
+    .in_alpha       (alpha),
+    .out_valid      (root_valid),
+    .out_tag        (root_tag),
+    .next_valid     (root_next_valid),
+    .next_tag       (root_next_tag),
+    .out_mant       (root_mant),
+    .out_shift      (root_shift),
+    .out_norm       (root_norm),
+    .zero           (rsqrt_zero)
   );
 
   pimc_kalman_scale u_scale (
-    .clk          (clk),
-    .data_clk     (pipe_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .flush        (job_end),
-    .root_valid   (root_valid),
-    .root_tag     (root_tag),
-    .root_mant    (root_mant),
-    .root_shift   (root_shift),
-    .root_norm    (root_norm),
-    .phi_i        (signed'(phi_queue_i[phi_read])),
-    .phi_q        (signed'(phi_queue_q[phi_read])),
-    .vector_i     (vector_i),
-    .vector_q     (vector_q),
-    .innov_i      (innov_i),
-    .innov_q      (innov_q),
-    .diag         (diag[15:0]),
-    .phi_pop      (phi_pop),
-    .column_ready (column_ready),
-    .c            (c),
-    .d_i          (d_i),
-    .d_sum        (d_sum),
-    .d_diff       (d_diff),
-    .en_i         (en_i),
-    .en_sum       (en_sum),
-    .en_diff      (en_diff)
+    .clk             (clk),
+    .data_clk        (pipe_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .flush           (job_end),
+    .root_valid      (root_valid),
+    .root_tag        (root_tag),
+    .root_next_valid (root_next_valid),
+    .root_next_tag   (root_next_tag),
+    .root_mant       (root_mant),
+    .root_shift      (root_shift),
+    .root_norm       (root_norm),
+    .phi_i           (signed'(phi_queue_i[phi_read])),
+    .phi_q           (signed'(phi_queue_q[phi_read])),
+    .vector_i        (vector_i),
+    .vector_q        (vector_q),
+    .innov_i         (innov_i),
+    .innov_q         (innov_q),
+    .diag            (diag[15:0]),
+    .phi_pop         (phi_pop),
+    .column_ready    (column_ready),
+    .column_next     (column_next),
+    .c               (c),
+    .d_i             (d_i),
+    .d_sum           (d_sum),
+    .d_diff          (d_diff),
+    .en_i            (en_i),
+    .en_sum          (en_sum),
+    .en_diff         (en_diff)
   );
 
   // Rotations
@@ -1080,10 +1191,19 @@ module pimc_kalman #(
   logic [3:0]         rotate_row;
   logic [3:0]         rotate_col;
   logic [3:0]         rotate_next_col;
+  logic               active_next;
+  logic [3:0]         row_next;
+  logic [3:0]         col_next;
+  logic [3:0]         next_col_next;
+  logic [3:0]         row_step;
+  logic [3:0]         col_step;
+  logic [3:0]         next_col_step;
   logic [5:0]         rotate_entry;
+  logic               rotate_update;
   logic               update_issue;
   logic [3:0]         update_row;
   logic [3:0]         update_col;
+  logic               update_diag;
   logic [TAPS-1:0][31:0] delay_line;
   logic [31:0]        delay_tap;
   rotate_tag_t        rotate_issue;
@@ -1110,35 +1230,69 @@ module pimc_kalman #(
   end
 
   // Sequence the column rotations
+  always_comb begin
+    active_next = rotate_active;
+    row_next = rotate_row;
+    col_next = rotate_col;
+    next_col_next = rotate_next_col;
+    if (job_end || start_update) begin
+      active_next = 1'b0;
+      next_col_next = '0;
+    end else if (column_ready) begin
+      col_next = rotate_next_col;
+      next_col_next = rotate_next_col + 4'd1;
+      row_next = 4'd1;
+      active_next = rotate_next_col != 4'd0;
+    end else if (rotate_active) begin
+      row_next = rotate_row + 4'd1;
+      if (rotate_row == rotate_col)
+        active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rotate_active <= 1'b0;
       rotate_row <= '0;
       rotate_col <= '0;
       rotate_next_col <= '0;
-      rotate_entry <= '0;
-    end else if (job_end || start_update) begin
-      rotate_active <= 1'b0;
-      rotate_next_col <= '0;
-      rotate_entry <= '0;
     end else begin
-      if (column_ready) begin
-        rotate_col <= rotate_next_col;
-        rotate_next_col <= rotate_next_col + 4'd1;
-        rotate_row <= 4'd1;
-        rotate_active <= rotate_next_col != 4'd0;
-      end else if (rotate_active) begin
-        rotate_row <= rotate_row + 4'd1;
-        if (rotate_row == rotate_col)
-          rotate_active <= 1'b0;
-      end
-      if (update_issue)
-        rotate_entry <= rotate_entry + 6'd1;
+      rotate_active <= active_next;
+      rotate_row <= row_next;
+      rotate_col <= col_next;
+      rotate_next_col <= next_col_next;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rotate_entry <= '0;
+    else if (job_end || start_update)
+      rotate_entry <= '0;
+    else if (update_issue)
+      rotate_entry <= rotate_entry + 6'd1;
+
+  // Register the row and column of the next issue
+  // They select a delay tap and a gain out of wide multiplexers, so they come from registers rather
+  // than from the column strobe of the coefficient unit. A job end is left out, because no rotation
+  // issues in the cycle after it.
+  assign row_step = column_ready ? 4'd1 : rotate_active ? rotate_row + 4'd1 : rotate_row;
+  assign col_step = column_ready ? rotate_next_col : rotate_col;
+  assign next_col_step = column_ready ? rotate_next_col + 4'd1 : rotate_next_col;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rotate_update <= 1'b0;
+      update_row <= '0;
+      update_col <= '0;
+      update_diag <= 1'b1;
+    end else begin
+      rotate_update <= start ? start_update : !job_end && running_update;
+      update_row <= column_next ? 4'd0 : row_step;
+      update_col <= column_next ? next_col_step : col_step;
+      update_diag <= column_next ? next_col_step == 4'd0 : row_step == col_step;
     end
 
   assign update_issue = column_ready | rotate_active;
-  assign update_row = column_ready ? 4'd0 : rotate_row;
-  assign update_col = column_ready ? rotate_next_col : rotate_col;
   assign delay_tap = delay_line[5'(update_col) + 5'd18];
 
   always_comb begin
@@ -1147,13 +1301,13 @@ module pimc_kalman #(
     rotate_u = rdata;
     rotate_k_i = 20'sd0;
     rotate_k_q = 20'sd0;
-    if (running_update) begin
+    if (rotate_update) begin
       rotate_issue.valid = update_issue;
       rotate_issue.row = update_row;
       rotate_issue.entry = rotate_entry;
       rotate_issue.update_k = 1'b1;
       rotate_issue.last_column = update_col == 4'(N - 1);
-      rotate_diag = update_row == update_col;
+      rotate_diag = update_diag;
       rotate_u = delay_tap;
       rotate_k_i = rotate_diag ? 20'sd0 : signed'(gain_i[update_row]);
       rotate_k_q = rotate_diag ? 20'sd0 : signed'(gain_q[update_row]);
@@ -1262,6 +1416,8 @@ module pimc_kalman #(
   logic [1:0][N-1:0][23:0] weight_q;
   logic signed [23:0] head_i;
   logic signed [23:0] head_q;
+  logic signed [39:0] weight_sum_i;
+  logic signed [39:0] weight_sum_q;
   logic signed [23:0] weight_next_i;
   logic signed [23:0] weight_next_q;
   logic               weight_write;
@@ -1269,9 +1425,6 @@ module pimc_kalman #(
   logic [1:0]         shift_weight;
   logic [1:0]         broadcast_clk;
   logic [1:0][N-1:0][27:0] broadcast;
-
-  // Start weight steps on the final gains
-  assign weight_issue = rotate_tag[3].valid && rotate_tag[3].last_column;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1282,10 +1435,26 @@ module pimc_kalman #(
       weight_stage[1] <= weight_stage[0] && !job_end;
     end
 
-  assign head_i = branch ? signed'(weight_i[1][0]) : signed'(weight_i[0][0]);
-  assign head_q = branch ? signed'(weight_q[1][0]) : signed'(weight_q[0][0]);
-  assign weight_next_i = saturate24(31'(head_i) + 31'((cmul_r + 38'sd128) >>> 8));
-  assign weight_next_q = saturate24(31'(head_q) + 31'((cmul_i + 38'sd128) >>> 8));
+  // Load the head weight one cycle ahead
+  // The head of the running branch has a register of its own, loaded with the weight that is at the
+  // head after this cycle's shift, so that no branch select sits in front of the weight sum.
+  always_ff @(posedge clk) begin
+    if (start ? start_branch : branch) begin
+      head_i <= shift_weight[1] ? weight_i[1][1] : weight_i[1][0];
+      head_q <= shift_weight[1] ? weight_q[1][1] : weight_q[1][0];
+    end else begin
+      head_i <= shift_weight[0] ? weight_i[0][1] : weight_i[0][0];
+      head_q <= shift_weight[0] ? weight_q[0][1] : weight_q[0][0];
+    end
+  end
+
+
+  // Add the rounded step to the head weight
+  // The head is added at 2^8 in the same sum as the products, so that one carry chain forms w + rnd(k * en, 8).
+  assign weight_sum_i = (40'(head_i) <<< 8) + 40'(cmul_shared) - 40'(cmul_real) + 40'sd128;
+  assign weight_sum_q = (40'(head_q) <<< 8) + 40'(cmul_shared) + 40'(cmul_imag) + 40'sd128;
+  assign weight_next_i = saturate_weight(weight_sum_i);
+  assign weight_next_q = saturate_weight(weight_sum_q);
   assign weight_write = weight_stage[1];
   assign init_clear = running_init && cycle < 11'(N);
 
@@ -1423,5 +1592,9 @@ module pimc_kalman #(
       latency_max <= latency_count;
 
   assign update_latency = {16'd0, latency_max};
+
+  // Check what the early selects rely on
+  assert property (@(posedge clk) disable iff (!rst_n) read_bank == current_bank);
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_tag[1].valid && weight_pick));
 
 endmodule

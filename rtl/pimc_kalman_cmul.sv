@@ -7,22 +7,20 @@ module pimc_kalman_cmul (
   input  logic signed [16:0] x_diff,
   input  logic signed [19:0] y_r,
   input  logic signed [19:0] y_i,
-  output logic signed [37:0] product_r,
-  output logic signed [37:0] product_i
+  output logic signed [36:0] shared,
+  output logic signed [36:0] real_part,
+  output logic signed [36:0] imag_part
 );
 
-  logic signed [20:0] y_sum;
-  logic signed [36:0] shared;
-  logic signed [36:0] imag_part;
-  logic signed [36:0] real_part;
-
   // Multiply with three products
-  assign y_sum = 21'(y_r) + 21'(y_i);
-
-  pimc_kalman_mult #(.WIDTH_A(16), .WIDTH_B(21)) u_shared (
+  // The real part is shared - real_part and the imaginary part shared + imag_part. The consumers add
+  // them into their own sums, so that one carry chain follows the products. The shared product takes
+  // y_r and y_i as a pair of multiplicands instead of adding them first.
+  pimc_kalman_mult #(.WIDTH_A(21), .WIDTH_B(16), .PAIR(1'b1)) u_shared (
     .clk     (clk),
-    .a       (x_r),
-    .b       (y_sum),
+    .a       (21'(y_r)),
+    .a_pair  (21'(y_i)),
+    .b       (x_r),
     .addend  ('0),
     .product (shared)
   );
@@ -30,6 +28,7 @@ module pimc_kalman_cmul (
   pimc_kalman_mult #(.WIDTH_A(20), .WIDTH_B(17)) u_real (
     .clk     (clk),
     .a       (y_i),
+    .a_pair  ('0),
     .b       (x_sum),
     .addend  ('0),
     .product (real_part)
@@ -38,12 +37,10 @@ module pimc_kalman_cmul (
   pimc_kalman_mult #(.WIDTH_A(20), .WIDTH_B(17)) u_imag (
     .clk     (clk),
     .a       (y_r),
+    .a_pair  ('0),
     .b       (x_diff),
     .addend  ('0),
     .product (imag_part)
   );
-
-  assign product_r = 38'(shared) - 38'(real_part);
-  assign product_i = 38'(shared) + 38'(imag_part);
 
 endmodule

@@ -43,21 +43,17 @@ module pimc_kalman_rotate (
   logic signed [43:0] k_raw_q;
 
   function automatic logic signed [15:0] saturate16(input logic signed [43:0] value);
-    if (value > 44'sd32767)
-      saturate16 = 16'sd32767;
-    else if (value < -44'sd32768)
-      saturate16 = -16'sd32768;
+    if (value[43:15] == {29{value[43]}})
+      saturate16 = value[15:0];
     else
-      saturate16 = 16'(value);
+      saturate16 = {value[43], {15{!value[43]}}};
   endfunction
 
   function automatic logic signed [19:0] saturate20(input logic signed [43:0] value);
-    if (value > 44'sd524287)
-      saturate20 = 20'sd524287;
-    else if (value < -44'sd524288)
-      saturate20 = -20'sd524288;
+    if (value[43:19] == {25{value[43]}})
+      saturate20 = value[19:0];
     else
-      saturate20 = 20'(value);
+      saturate20 = {value[43], {19{!value[43]}}};
   endfunction
 
   // Register operands and sums
@@ -77,26 +73,29 @@ module pimc_kalman_rotate (
   assign c_signed = signed'({1'b0, c});
 
   // Products of d and k
-  pimc_kalman_mult #(.WIDTH_A(20), .WIDTH_B(21)) u_dk_sum (
+  pimc_kalman_mult #(.WIDTH_A(21), .WIDTH_B(20)) u_dk_sum (
     .clk     (clk),
-    .a       (d_i),
-    .b       (k_sum_held),
+    .a       (k_sum_held),
+    .a_pair  ('0),
+    .b       (d_i),
     .addend  ('0),
     .product (dk_sum)
   );
 
-  pimc_kalman_mult #(.WIDTH_A(20), .WIDTH_B(21)) u_dk_q (
+  pimc_kalman_mult #(.WIDTH_A(21), .WIDTH_B(20)) u_dk_q (
     .clk     (clk),
-    .a       (k_q_held),
-    .b       (d_sum),
+    .a       (d_sum),
+    .a_pair  ('0),
+    .b       (k_q_held),
     .addend  ('0),
     .product (dk_q)
   );
 
-  pimc_kalman_mult #(.WIDTH_A(20), .WIDTH_B(21)) u_dk_i (
+  pimc_kalman_mult #(.WIDTH_A(21), .WIDTH_B(20)) u_dk_i (
     .clk     (clk),
-    .a       (k_i_held),
-    .b       (d_diff),
+    .a       (d_diff),
+    .a_pair  ('0),
+    .b       (k_i_held),
     .addend  ('0),
     .product (dk_i)
   );
@@ -105,23 +104,26 @@ module pimc_kalman_rotate (
   pimc_kalman_mult #(.WIDTH_A(20), .WIDTH_B(17)) u_du_sum (
     .clk     (clk),
     .a       (d_i),
+    .a_pair  ('0),
     .b       (u_sum_held),
     .addend  ('0),
     .product (du_sum)
   );
 
-  pimc_kalman_mult #(.WIDTH_A(16), .WIDTH_B(21)) u_du_q (
+  pimc_kalman_mult #(.WIDTH_A(21), .WIDTH_B(16)) u_du_q (
     .clk     (clk),
-    .a       (u_q_held),
-    .b       (d_diff),
+    .a       (d_diff),
+    .a_pair  ('0),
+    .b       (u_q_held),
     .addend  ('0),
     .product (du_q)
   );
 
-  pimc_kalman_mult #(.WIDTH_A(16), .WIDTH_B(21)) u_du_i (
+  pimc_kalman_mult #(.WIDTH_A(21), .WIDTH_B(16)) u_du_i (
     .clk     (clk),
-    .a       (u_i_held),
-    .b       (d_sum),
+    .a       (d_sum),
+    .a_pair  ('0),
+    .b       (u_i_held),
     .addend  ('0),
     .product (du_i)
   );
@@ -130,6 +132,7 @@ module pimc_kalman_rotate (
   pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(16)) u_cu_i (
     .clk     (clk),
     .a       (c_signed),
+    .a_pair  ('0),
     .b       (u_i_held),
     .addend  ('0),
     .product (cu_i)
@@ -138,6 +141,7 @@ module pimc_kalman_rotate (
   pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(16)) u_cu_q (
     .clk     (clk),
     .a       (c_signed),
+    .a_pair  ('0),
     .b       (u_q_held),
     .addend  ('0),
     .product (cu_q)
@@ -146,6 +150,7 @@ module pimc_kalman_rotate (
   pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(20)) u_ck_i (
     .clk     (clk),
     .a       (c_signed),
+    .a_pair  ('0),
     .b       (k_i_held),
     .addend  ('0),
     .product (ck_i)
@@ -154,6 +159,7 @@ module pimc_kalman_rotate (
   pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(20)) u_ck_q (
     .clk     (clk),
     .a       (c_signed),
+    .a_pair  ('0),
     .b       (k_q_held),
     .addend  ('0),
     .product (ck_q)

@@ -8,32 +8,61 @@ module pimc_kalman_square (
   output logic        [57:0] sum
 );
 
-  logic [28:0] first_size;
-  logic [28:0] second_size;
-  logic [29:0] first_high;
-  logic [28:0] first_cross;
-  logic [27:0] first_low;
-  logic [29:0] second_high;
-  logic [28:0] second_cross;
-  logic [27:0] second_low;
+  logic [14:0][57:0] first_rows;
+  logic [14:0][57:0] second_rows;
+  logic [57:0]       first_tree_sum;
+  logic [57:0]       first_tree_carry;
+  logic [57:0]       second_tree_sum;
+  logic [57:0]       second_tree_carry;
+  logic [57:0]       first_sum;
+  logic [57:0]       first_carry;
+  logic [57:0]       second_sum;
+  logic [57:0]       second_carry;
 
-  assign first_size = first[28] ? 29'(-first) : 29'(first);
-  assign second_size = second[28] ? 29'(-second) : 29'(second);
+  // Place the bit products of x * x in 15 rows
+  // Row i holds x[i] * 2^(2i) and the pairs x[i] x[j] * 2^(i+j+1) for j > i, and rows i and i + 15
+  // share one vector because they do not overlap. Pairs with the sign bit are negative, so they are
+  // inverted, and their correction 2^57 + 2^29 fills two free bits.
+  function automatic logic [14:0][57:0] square_rows(input logic [28:0] x);
+    logic [14:0][57:0] rows;
+    rows = '0;
+    for (int i = 0; i < 29; i++) begin
+      rows[i % 15][2*i] = x[i];
+      for (int j = i + 1; j < 28; j++)
+        rows[i % 15][i+j+1] = x[i] & x[j];
+      if (i < 28)
+        rows[i % 15][i+29] = ~(x[i] & x[28]);
+    end
+    rows[14][29] = 1'b1;
+    rows[13][57] = 1'b1;
+    return rows;
+  endfunction
 
-  // Form the partial squares
+  assign first_rows = square_rows(first);
+  assign second_rows = square_rows(second);
+
+  pimc_carry_save #(.COUNT(15), .WIDTH(58)) u_first_tree (
+    .rows  (first_rows),
+    .sum   (first_tree_sum),
+    .carry (first_tree_carry)
+  );
+
+  pimc_carry_save #(.COUNT(15), .WIDTH(58)) u_second_tree (
+    .rows  (second_rows),
+    .sum   (second_tree_sum),
+    .carry (second_tree_carry)
+  );
+
+  // Keep both squares in carry-save form
   always_ff @(posedge clk) begin
-    first_high <= first_size[28:14] * first_size[28:14];
-    first_cross <= first_size[28:14] * first_size[13:0];
-    first_low <= first_size[13:0] * first_size[13:0];
-    second_high <= second_size[28:14] * second_size[28:14];
-    second_cross <= second_size[28:14] * second_size[13:0];
-    second_low <= second_size[13:0] * second_size[13:0];
+    first_sum <= first_tree_sum;
+    first_carry <= first_tree_carry;
+    second_sum <= second_tree_sum;
+    second_carry <= second_tree_carry;
   end
 
   // Add squares and addend
   always_ff @(posedge clk)
-    sum <= (58'(first_high) << 28) + (58'(first_cross) << 15) + 58'(first_low)
-         + (58'(second_high) << 28) + (58'(second_cross) << 15) + 58'(second_low)
-         + 58'(addend);
+    sum <= first_sum + first_carry + second_sum + second_carry + 58'(addend);
 
 endmodule

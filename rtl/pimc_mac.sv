@@ -40,9 +40,10 @@ module pimc_mac #(
   localparam int LANE_COUNT_1 = NUM_WEIGHTS - LANE_COUNT_0;
   localparam int STEPS = LANE_COUNT_0;
 
-  // Rounding for the estimate, and the ones of the two negated terms per lane and step
-  localparam logic [35:0] START_RE = 36'd1024 + 36'd20;
-  localparam logic [35:0] START_IM = 36'd1024;
+  // Rounding for the estimate, less the excess of the 20 products that each
+  // part sums, two per lane in each of 5 steps
+  localparam logic [35:0] OFFSET = 36'((64'd1 << 16) * (((64'd1 << 14) - 1) / 3));
+  localparam logic [35:0] START = 36'd1024 - 36'd20 * OFFSET;
 
   logic                valid_in;
   logic [15:0]         in_i0;
@@ -51,6 +52,7 @@ module pimc_mac #(
   logic [15:0]         in_q1;
   logic [1:0]          in_gain;
   logic [2:0]          gap;
+  logic                ready;
   logic [1:0]          sample_count;
 
   logic signed [15:0]  hold_i0;
@@ -69,14 +71,14 @@ module pimc_mac #(
   logic [1:0][31:0]    h_operand;
   logic [1:0][1:0][27:0] w_operand;
 
-  logic signed [22:0]  re_high_i [2][2];
-  logic signed [23:0]  re_low_i [2][2];
-  logic signed [22:0]  re_high_q [2][2];
-  logic signed [23:0]  re_low_q [2][2];
-  logic signed [22:0]  im_high_i [2][2];
-  logic signed [23:0]  im_low_i [2][2];
-  logic signed [22:0]  im_high_q [2][2];
-  logic signed [23:0]  im_low_q [2][2];
+  logic [29:0]         re_i_sum [2][2];
+  logic [29:0]         re_i_carry [2][2];
+  logic [29:0]         re_q_sum [2][2];
+  logic [29:0]         re_q_carry [2][2];
+  logic [29:0]         im_i_sum [2][2];
+  logic [29:0]         im_i_carry [2][2];
+  logic [29:0]         im_q_sum [2][2];
+  logic [29:0]         im_q_carry [2][2];
 
   logic [1:0][35:0]    acc_re_sum;
   logic [1:0][35:0]    acc_re_carry;
@@ -88,10 +90,10 @@ module pimc_mac #(
   logic [1:0][35:0]    next_im_carry;
   logic [1:0][35:0]    total_re;
   logic [1:0][35:0]    total_im;
-  logic signed [19:0]  est_i0;
-  logic signed [19:0]  est_q0;
-  logic signed [19:0]  est_i1;
-  logic signed [19:0]  est_q1;
+  logic signed [24:0]  est_i0;
+  logic signed [24:0]  est_q0;
+  logic signed [24:0]  est_i1;
+  logic signed [24:0]  est_q1;
 
   logic signed [20:0]  diff_i0;
   logic signed [20:0]  diff_q0;
@@ -151,24 +153,14 @@ module pimc_mac #(
     return {s8, c8};
   endfunction
 
-  function automatic logic [35:0] high_term(input logic signed [22:0] value);
-    return 36'(value) << 7;
-  endfunction
-
-  function automatic logic [35:0] low_term(input logic signed [23:0] value);
-    return 36'(value);
-  endfunction
-
-  function automatic logic signed [19:0] saturate20(input logic [35:0] value);
-    logic signed [24:0] shifted;
-    shifted = value[35:11];
-    if (shifted > 25'sd524287) begin
+  function automatic logic signed [19:0] saturate20(input logic signed [24:0] value);
+    if (value > 25'sd524287) begin
       return 20'sh7ffff;
     end
-    if (shifted < -25'sd524288) begin
+    if (value < -25'sd524288) begin
       return 20'sh80000;
     end
-    return shifted[19:0];
+    return value[19:0];
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [20:0] value);
@@ -208,19 +200,24 @@ module pimc_mac #(
     in_gain <= {rx_gain_step1, rx_gain_step0};
   end
 
-  // Accept a valid at least 5 cycles after the last accepted one
-  assign rx_accept = valid_in && (gap == 3'd5);
-  assign rx_overrun = valid_in && (gap != 3'd5);
+  // Accept a valid at least 5 cycles after the last accepted one. The gap
+  // test is registered a cycle ahead in ready, because the accept drives
+  // the window and the estimate schedule.
+  assign rx_accept = valid_in & ready;
+  assign rx_overrun = valid_in & ~ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap <= 3'd5;
+      ready <= 1'b1;
       sample_count <= '0;
     end else if (rx_accept) begin
       gap <= 3'd1;
+      ready <= 1'b0;
       sample_count <= sample_count + 2'd1;
     end else if (gap != 3'd5) begin
       gap <= gap + 3'd1;
+      ready <= (gap == 3'd4);
     end
   end
 
@@ -331,19 +328,19 @@ module pimc_mac #(
   for (genvar r = 0; r < 2; r++) begin : g_branch
     for (genvar l = 0; l < 2; l++) begin : g_lane
       pimc_mac_lane u_lane (
-        .clk       (product_clk),
-        .h_i       (h_operand[l][15:0]),
-        .h_q       (h_operand[l][31:16]),
-        .w_i       (w_operand[r][l][13:0]),
-        .w_q       (w_operand[r][l][27:14]),
-        .re_high_i (re_high_i[r][l]),
-        .re_low_i  (re_low_i[r][l]),
-        .re_high_q (re_high_q[r][l]),
-        .re_low_q  (re_low_q[r][l]),
-        .im_high_i (im_high_i[r][l]),
-        .im_low_i  (im_low_i[r][l]),
-        .im_high_q (im_high_q[r][l]),
-        .im_low_q  (im_low_q[r][l])
+        .clk        (product_clk),
+        .h_i        (h_operand[l][15:0]),
+        .h_q        (h_operand[l][31:16]),
+        .w_i        (w_operand[r][l][13:0]),
+        .w_q        (w_operand[r][l][27:14]),
+        .re_i_sum   (re_i_sum[r][l]),
+        .re_i_carry (re_i_carry[r][l]),
+        .re_q_sum   (re_q_sum[r][l]),
+        .re_q_carry (re_q_carry[r][l]),
+        .im_i_sum   (im_i_sum[r][l]),
+        .im_i_carry (im_i_carry[r][l]),
+        .im_q_sum   (im_q_sum[r][l]),
+        .im_q_carry (im_q_carry[r][l])
       );
     end
   end
@@ -353,25 +350,25 @@ module pimc_mac #(
     for (int r = 0; r < 2; r++) begin
       logic [9:0][35:0] re_terms;
       logic [9:0][35:0] im_terms;
-      re_terms[0] = high_term(re_high_i[r][0]);
-      re_terms[1] = low_term(re_low_i[r][0]);
-      re_terms[2] = ~high_term(re_high_q[r][0]);
-      re_terms[3] = ~low_term(re_low_q[r][0]);
-      re_terms[4] = high_term(re_high_i[r][1]);
-      re_terms[5] = low_term(re_low_i[r][1]);
-      re_terms[6] = ~high_term(re_high_q[r][1]);
-      re_terms[7] = ~low_term(re_low_q[r][1]);
-      re_terms[8] = step[3] ? START_RE : acc_re_sum[r];
+      re_terms[0] = 36'(re_i_sum[r][0]);
+      re_terms[1] = 36'(re_i_carry[r][0]);
+      re_terms[2] = 36'(re_q_sum[r][0]);
+      re_terms[3] = 36'(re_q_carry[r][0]);
+      re_terms[4] = 36'(re_i_sum[r][1]);
+      re_terms[5] = 36'(re_i_carry[r][1]);
+      re_terms[6] = 36'(re_q_sum[r][1]);
+      re_terms[7] = 36'(re_q_carry[r][1]);
+      re_terms[8] = step[3] ? START : acc_re_sum[r];
       re_terms[9] = step[3] ? 36'd0 : acc_re_carry[r];
-      im_terms[0] = high_term(im_high_i[r][0]);
-      im_terms[1] = low_term(im_low_i[r][0]);
-      im_terms[2] = high_term(im_high_q[r][0]);
-      im_terms[3] = low_term(im_low_q[r][0]);
-      im_terms[4] = high_term(im_high_i[r][1]);
-      im_terms[5] = low_term(im_low_i[r][1]);
-      im_terms[6] = high_term(im_high_q[r][1]);
-      im_terms[7] = low_term(im_low_q[r][1]);
-      im_terms[8] = step[3] ? START_IM : acc_im_sum[r];
+      im_terms[0] = 36'(im_i_sum[r][0]);
+      im_terms[1] = 36'(im_i_carry[r][0]);
+      im_terms[2] = 36'(im_q_sum[r][0]);
+      im_terms[3] = 36'(im_q_carry[r][0]);
+      im_terms[4] = 36'(im_i_sum[r][1]);
+      im_terms[5] = 36'(im_i_carry[r][1]);
+      im_terms[6] = 36'(im_q_sum[r][1]);
+      im_terms[7] = 36'(im_q_carry[r][1]);
+      im_terms[8] = step[3] ? START : acc_im_sum[r];
       im_terms[9] = step[3] ? 36'd0 : acc_im_carry[r];
       {next_re_sum[r], next_re_carry[r]} = compress(re_terms);
       {next_im_sum[r], next_im_carry[r]} = compress(im_terms);
@@ -392,7 +389,7 @@ module pimc_mac #(
     acc_im_carry <= next_im_carry;
   end
 
-  // Estimate: add, round and saturate
+  // Add and round the estimate, which the subtract stage saturates
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       total_re[r] = acc_re_sum[r] + acc_re_carry[r];
@@ -408,10 +405,10 @@ module pimc_mac #(
   );
 
   always_ff @(posedge est_clk) begin
-    est_i0 <= saturate20(total_re[0]);
-    est_q0 <= saturate20(total_im[0]);
-    est_i1 <= saturate20(total_re[1]);
-    est_q1 <= saturate20(total_im[1]);
+    est_i0 <= total_re[0][35:11];
+    est_q0 <= total_im[0][35:11];
+    est_i1 <= total_re[1][35:11];
+    est_q1 <= total_im[1][35:11];
   end
 
   // Subtract the estimate from a cancelled sample
@@ -424,10 +421,10 @@ module pimc_mac #(
 
   always_ff @(posedge diff_clk) begin
     if (hold_cancelled) begin
-      diff_i0 <= 21'(hold_i0) - 21'(est_i0);
-      diff_q0 <= 21'(hold_q0) - 21'(est_q0);
-      diff_i1 <= 21'(hold_i1) - 21'(est_i1);
-      diff_q1 <= 21'(hold_q1) - 21'(est_q1);
+      diff_i0 <= 21'(hold_i0) - 21'(saturate20(est_i0));
+      diff_q0 <= 21'(hold_q0) - 21'(saturate20(est_q0));
+      diff_i1 <= 21'(hold_i1) - 21'(saturate20(est_i1));
+      diff_q1 <= 21'(hold_q1) - 21'(saturate20(est_q1));
     end else begin
       diff_i0 <= 21'(hold_i0);
       diff_q0 <= 21'(hold_q0);

@@ -6,37 +6,86 @@ module pimc_mac_lane (
   input  logic signed [15:0] h_q,
   input  logic signed [13:0] w_i,
   input  logic signed [13:0] w_q,
-  output logic signed [22:0] re_high_i,
-  output logic signed [23:0] re_low_i,
-  output logic signed [22:0] re_high_q,
-  output logic signed [23:0] re_low_q,
-  output logic signed [22:0] im_high_i,
-  output logic signed [23:0] im_low_i,
-  output logic signed [22:0] im_high_q,
-  output logic signed [23:0] im_low_q
+  output logic [29:0]        re_i_sum,
+  output logic [29:0]        re_i_carry,
+  output logic [29:0]        re_q_sum,
+  output logic [29:0]        re_q_carry,
+  output logic [29:0]        im_i_sum,
+  output logic [29:0]        im_i_carry,
+  output logic [29:0]        im_q_sum,
+  output logic [29:0]        im_q_carry
 );
 
-  // Split each weight into a signed high and an unsigned low half
-  logic signed [6:0] w_i_high;
-  logic signed [7:0] w_i_low;
-  logic signed [6:0] w_q_high;
-  logic signed [7:0] w_q_low;
+  logic [7:0][29:0] rows [4];
+  logic [29:0]      next_sum [4];
+  logic [29:0]      next_carry [4];
 
-  assign w_i_high = w_i[13:7];
-  assign w_i_low = {1'b0, w_i[6:0]};
-  assign w_q_high = w_q[13:7];
-  assign w_q_low = {1'b0, w_q[6:0]};
+  // Real part h_i w_i - h_q w_q and imaginary part h_i w_q + h_q w_i. The
+  // products stay in carry-save form, so that the accumulator does the add.
+  pimc_booth_rows #(
+    .A_WIDTH (16),
+    .B_WIDTH (14),
+    .WIDTH   (30)
+  ) u_rows_re_i (
+    .multiplicand (h_i),
+    .multiplier   (w_i),
+    .negate       (1'b0),
+    .rows         (rows[0])
+  );
 
-  // Real part h_i w_i - h_q w_q and imaginary part h_i w_q + h_q w_i, by halves
+  pimc_booth_rows #(
+    .A_WIDTH (16),
+    .B_WIDTH (14),
+    .WIDTH   (30)
+  ) u_rows_re_q (
+    .multiplicand (h_q),
+    .multiplier   (w_q),
+    .negate       (1'b1),
+    .rows         (rows[1])
+  );
+
+  pimc_booth_rows #(
+    .A_WIDTH (16),
+    .B_WIDTH (14),
+    .WIDTH   (30)
+  ) u_rows_im_i (
+    .multiplicand (h_i),
+    .multiplier   (w_q),
+    .negate       (1'b0),
+    .rows         (rows[2])
+  );
+
+  pimc_booth_rows #(
+    .A_WIDTH (16),
+    .B_WIDTH (14),
+    .WIDTH   (30)
+  ) u_rows_im_q (
+    .multiplicand (h_q),
+    .multiplier   (w_i),
+    .negate       (1'b0),
+    .rows         (rows[3])
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_tree
+    pimc_carry_save #(
+      .COUNT (8),
+      .WIDTH (30)
+    ) u_tree (
+      .rows  (rows[p]),
+      .sum   (next_sum[p]),
+      .carry (next_carry[p])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    re_high_i <= h_i * w_i_high;
-    re_low_i <= h_i * w_i_low;
-    re_high_q <= h_q * w_q_high;
-    re_low_q <= h_q * w_q_low;
-    im_high_i <= h_i * w_q_high;
-    im_low_i <= h_i * w_q_low;
-    im_high_q <= h_q * w_i_high;
-    im_low_q <= h_q * w_i_low;
+    re_i_sum <= next_sum[0];
+    re_i_carry <= next_carry[0];
+    re_q_sum <= next_sum[1];
+    re_q_carry <= next_carry[1];
+    im_i_sum <= next_sum[2];
+    im_i_carry <= next_carry[2];
+    im_q_sum <= next_sum[3];
+    im_q_carry <= next_carry[3];
   end
 
 endmodule

@@ -7,9 +7,13 @@ module pimc_rsqrt (
   input  logic        flush,
   input  logic        in_valid,
   input  logic [1:0]  in_tag,
-  input  logic [39:0] in_value,
+  input  logic        in_from_square,
+  input  logic [39:0] in_square,
+  input  logic [39:0] in_alpha,
   output logic        out_valid,
   output logic [1:0]  out_tag,
+  output logic        next_valid,
+  output logic [1:0]  next_tag,
   output logic [16:0] out_mant,
   output logic [4:0]  out_shift,
   output logic [17:0] out_norm,
@@ -21,8 +25,13 @@ module pimc_rsqrt (
 
   logic [DEPTH-1:0] valid_pipe;
   logic [DEPTH-1:0][1:0]  tag_pipe;
-  logic [5:0]       leading;
-  logic [39:0]      normalized;
+  logic [39:22]     square_norm;
+  logic [4:0]       square_shift;
+  logic             square_zero;
+  logic [39:22]     alpha_norm;
+  logic [4:0]       alpha_shift;
+  logic             alpha_zero;
+  logic             in_zero;
   logic [34:0]      seed_entry;
   logic [DEPTH-1:0][17:0] norm_pipe;
   logic [DEPTH-1:0][4:0]  shift_pipe;
@@ -34,17 +43,12 @@ module pimc_rsqrt (
   logic [36:0]      first_step;
   logic [35:0]      first_squared;
   logic [37:0]      second_scaled;
+  logic [36:0]      step_sum;
+  logic [36:0]      step_carry;
   logic [36:0]      second_step;
   logic [16:0]      first_root;
   logic [18:0]      first_factor;
   logic [18:0]      second_factor;
-
-  function automatic logic [5:0] leading_zeros(input logic [39:0] value);
-    leading_zeros = 6'd40;
-    for (int position = 0; position < 40; position++)
-      if (value[position])
-        leading_zeros = 6'(39 - position);
-  endfunction
 
   // Look up seed and seed squared
   // The second field is (seed * seed) >> 16, tabulated so that the first step needs one multiply less.
@@ -102,10 +106,25 @@ module pimc_rsqrt (
     endcase
   endfunction
 
-  // Normalize by an even shift
-  assign leading = leading_zeros(in_value);
-  assign normalized = in_value << {leading[5:1], 1'b0};
-  assign seed_entry = seed(normalized[39:34]);
+  // Normalize both sources by an even shift
+  // Each source has its own normalizer and table lookup, and only their results are selected, so the
+  // select does not sit in front of the normalizer.
+  pimc_rsqrt_normalize u_square_norm (
+    .value      (in_square),
+    .normalized (square_norm),
+    .shift      (square_shift),
+    .zero       (square_zero)
+  );
+
+  pimc_rsqrt_normalize u_alpha_norm (
+    .value      (in_alpha),
+    .normalized (alpha_norm),
+    .shift      (alpha_shift),
+    .zero       (alpha_zero)
+  );
+
+  assign in_zero = in_from_square ? square_zero : alpha_zero;
+  assign seed_entry = in_from_square ? seed(square_norm[39:34]) : seed(alpha_norm[39:34]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -125,12 +144,12 @@ module pimc_rsqrt (
     if (!rst_n)
       zero <= 1'b0;
     else
-      zero <= in_valid && in_value == 40'd0;
+      zero <= in_valid && in_zero;
 
   always_ff @(posedge data_clk) begin
-    norm_pipe[0] <= normalized[39:22];
-    shift_pipe[0] <= leading[5:1];
-    zero_pipe[0] <= in_value == 40'd0;
+    norm_pipe[0] <= in_from_square ? square_norm : alpha_norm;
+    shift_pipe[0] <= in_from_square ? square_shift : alpha_shift;
+    zero_pipe[0] <= in_zero;
     seed_pipe[0] <= seed_entry[34:18];
     seed_square <= seed_entry[17:0];
     for (int stage = 1; stage < DEPTH; stage++) begin
@@ -146,6 +165,7 @@ module pimc_rsqrt (
   pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(19)) u_first_scale (
     .clk     (data_clk),
     .a       (signed'({1'b0, norm_pipe[0]})),
+    .a_pair  ('0),
     .b       (signed'({1'b0, seed_square})),
     .addend  ('0),
     .product (first_scaled)
@@ -153,10 +173,11 @@ module pimc_rsqrt (
 
   assign first_factor = THREE_HALVES - 19'(first_scaled[37:18]);
 
-  pimc_kalman_mult #(.WIDTH_A(18), .WIDTH_B(19)) u_first_step (
+  pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(18)) u_first_step (
     .clk     (data_clk),
-    .a       (signed'({1'b0, seed_pipe[2]})),
-    .b       (signed'(first_factor)),
+    .a       (signed'(first_factor)),
+    .a_pair  ('0),
+    .b       (signed'({1'b0, seed_pipe[2]})),
     .addend  ('0),
     .product (first_step)
   );
@@ -173,6 +194,7 @@ module pimc_rsqrt (
   pimc_kalman_mult #(.WIDTH_A(18), .WIDTH_B(18)) u_second_square (
     .clk     (data_clk),
     .a       (signed'({1'b0, first_root})),
+    .a_pair  ('0),
     .b       (signed'({1'b0, first_root})),
     .addend  ('0),
     .product (first_squared)
@@ -181,6 +203,7 @@ module pimc_rsqrt (
   pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(19)) u_second_scale (
     .clk     (data_clk),
     .a       (signed'({1'b0, norm_pipe[6]})),
+    .a_pair  ('0),
     .b       (signed'({1'b0, first_squared[33:16]})),
     .addend  ('0),
     .product (second_scaled)
@@ -188,18 +211,26 @@ module pimc_rsqrt (
 
   assign second_factor = THREE_HALVES - 19'(second_scaled[37:18]);
 
-  pimc_kalman_mult #(.WIDTH_A(18), .WIDTH_B(19)) u_second_step (
-    .clk     (data_clk),
-    .a       (signed'({1'b0, first_pipe[3]})),
-    .b       (signed'(second_factor)),
-    .addend  ('0),
-    .product (second_step)
+  pimc_kalman_booth #(.WIDTH_A(19), .WIDTH_B(18)) u_second_step (
+    .clk    (data_clk),
+    .a      (signed'(second_factor)),
+    .a_pair ('0),
+    .b      (signed'({1'b0, first_pipe[3]})),
+    .sum    (step_sum),
+    .carry  (step_carry)
   );
 
-  // Return the zero code
+  // Register the mantissa with the zero code
+  assign second_step = step_sum + step_carry;
+
+  always_ff @(posedge data_clk)
+    out_mant <= zero_pipe[DEPTH-2] ? 17'd131071 : second_step[33:17];
+
+  // Return the result
   assign out_valid = valid_pipe[DEPTH-1];
   assign out_tag = tag_pipe[DEPTH-1];
-  assign out_mant = zero_pipe[DEPTH-1] ? 17'd131071 : second_step[33:17];
+  assign next_valid = valid_pipe[DEPTH-2];
+  assign next_tag = tag_pipe[DEPTH-2];
   assign out_shift = zero_pipe[DEPTH-1] ? 5'd19 : shift_pipe[DEPTH-1];
   assign out_norm = norm_pipe[DEPTH-1];
 

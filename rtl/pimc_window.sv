@@ -52,9 +52,22 @@ module pimc_window #(
   logic [15:1]                   history;
   logic [15:0]                   accepted;
   logic                          advance;
-  logic [3:0]                    back_count;
+  logic [15:2][3:0]              recent_count;
+  logic [3:0]                    older_count;
+  logic                          same_cycle;
+  logic [26:0]                   count_high_less;
+  logic [31:0]                   count_next;
+  logic [5:0]                    load_low;
+  logic [5:0]                    step_low;
   logic signed [31:0]            align;
   logic signed [31:0]            align_step;
+  logic signed [31:0]            align_load;
+  logic signed [31:0]            align_step_load;
+  logic signed [31:0]            lead_count_align;
+  logic signed [31:0]            lead_count_step;
+  logic signed [31:0]            lead_first_align;
+  logic signed [31:0]            lead_first_step;
+  logic signed [31:0]            lead_load;
   logic signed [31:0]            lead;
   logic                          lead_stale;
   logic                          cancel_seen;
@@ -65,7 +78,11 @@ module pimc_window #(
   logic                          blocked;
   logic                          pairing;
 
+  logic [8:0]                    delay_local;
   logic signed [31:0]            base;
+  logic signed [31:0]            pair_from_align;
+  logic signed [31:0]            pair_from_step;
+  logic signed [31:0]            base_pair;
   logic signed [31:0]            base_next;
   logic [8:0]                    normal_request_address;
   logic                          normal_judge;
@@ -112,6 +129,7 @@ module pimc_window #(
   logic                          align_clk;
   logic                          lead_clk;
   logic                          first_clk;
+  logic                          delay_clk;
   logic                          base_clk;
   logic                          head_clk;
   logic                          next_clk;
@@ -187,19 +205,33 @@ module pimc_window #(
   assign accepted = {history, tx_accept};
   assign advance = accepted[delay_s];
 
-  // Count back from the TX count to the newest sample at least S cycles old
-  always_comb begin
-    back_count = (delay_s == 4'd0 && tx_accept) ? 4'd0 : 4'd1;
-    for (int j = 1; j < 16; j++) begin
-      if (j < delay_s && accepted[j]) begin
-        back_count = back_count + 4'd1;
+  // Count the samples accepted less than S cycles ago for every S, so that
+  // a DELAY write only selects the count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_count <= '0;
+    end else begin
+      recent_count[2] <= {3'd0, tx_accept};
+      for (int j = 3; j < 16; j++) begin
+        recent_count[j] <= recent_count[j-1] + {3'd0, tx_accept};
       end
     end
   end
 
-  // Alignment: newest TX index at least S cycles old, as of the previous cycle
-  assign align_step = align + 32'sd1;
+  assign older_count = (delay_s < 4'd2) ? 4'd0 : recent_count[delay_s];
 
+  // Newest TX index at least S cycles old, and the same plus one. The count
+  // is subtracted from the low 5 bits only, and the borrow selects the high
+  // bits. The accept of this cycle counts only for S = 0 and selects last.
+  assign same_cycle = (delay_s == 4'd0) & tx_accept;
+  assign count_high_less = tx_count[31:5] - 27'd1;
+  assign count_next = tx_count + 32'd1;
+  assign load_low = {1'b0, tx_count[4:0]} + {2'b11, ~older_count};
+  assign step_low = {1'b0, tx_count[4:0]} - {2'b00, older_count};
+  assign align_load = same_cycle ? $signed(tx_count) : $signed({load_low[5] ? count_high_less : tx_count[31:5], load_low[4:0]});
+  assign align_step_load = same_cycle ? $signed(count_next) : $signed({step_low[5] ? count_high_less : tx_count[31:5], step_low[4:0]});
+
+  // Alignment, as of the previous cycle, and the same plus one
   clock_gate u_align_gate (
     .clk     (clk),
     .enable  (advance | delay_written | ~rst_n),
@@ -210,10 +242,13 @@ module pimc_window #(
   always_ff @(posedge align_clk or negedge rst_n) begin
     if (!rst_n) begin
       align <= -32'sd1;
+      align_step <= '0;
     end else if (delay_written) begin
-      align <= $signed(tx_count) - $signed({28'd0, back_count});
+      align <= align_load;
+      align_step <= align_step_load;
     end else begin
       align <= align_step;
+      align_step <= align_step + 32'sd1;
     end
   end
 
@@ -233,13 +268,24 @@ module pimc_window #(
     .gclk    (lead_clk)
   );
 
+  // Subtract both origins from both alignments, so that the late rise and
+  // advance only select. The selection is written as and-or, because
+  // synthesis would move a multiplexer ahead of subtractors that share an
+  // input.
+  assign lead_count_align = align - $signed(tx_count);
+  assign lead_count_step = align_step - $signed(tx_count);
+  assign lead_first_align = align - $signed(first_index);
+  assign lead_first_step = align_step - $signed(first_index);
+  assign lead_load = ({32{rise & ~advance}} & lead_count_align)
+                   | ({32{rise & advance}} & lead_count_step)
+                   | ({32{~rise & ~advance}} & lead_first_align)
+                   | ({32{~rise & advance}} & lead_first_step);
+
   always_ff @(posedge lead_clk or negedge rst_n) begin
     if (!rst_n) begin
       lead <= -32'sd1;
-    end else if (rise) begin
-      lead <= (advance ? align_step : align) - $signed(tx_count);
-    end else if (lead_stale) begin
-      lead <= (advance ? align_step : align) - $signed(first_index);
+    end else if (rise || lead_stale) begin
+      lead <= lead_load;
     end else begin
       lead <= lead + 32'sd1;
     end
@@ -290,9 +336,25 @@ module pimc_window #(
     end
   end
 
-  // Tap-0 index of the sample accepted now
-  assign base_next = pairing ? ((advance ? align_step : align) - $signed({23'd0, delay_d})) : (base + 32'sd1);
-  assign normal_request_address = pairing ? (align[8:0] + {8'd0, advance} - delay_d + 9'd2) : (base[8:0] + 9'd3);
+  // Keep a local copy of D for the tap arithmetic. No pairing or fill uses
+  // D in the two cycles after a DELAY write, so the copy is never late.
+  clock_gate u_delay_gate (
+    .clk     (clk),
+    .enable  ((delay_local != delay_d) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_local <= delay_d;
+  end
+
+  // Tap-0 index of the sample accepted now, selected as in the lead
+  assign pair_from_align = align - $signed({23'd0, delay_local});
+  assign pair_from_step = align_step - $signed({23'd0, delay_local});
+  assign base_pair = ({32{~advance}} & pair_from_align) | ({32{advance}} & pair_from_step);
+  assign base_next = pairing ? base_pair : (base + 32'sd1);
+  assign normal_request_address = pairing ? (base_pair[8:0] + 9'd2) : (base[8:0] + 9'd3);
 
   clock_gate u_base_gate (
     .clk     (clk),
@@ -346,10 +408,10 @@ module pimc_window #(
     end
   end
 
-  assign fill_offset = 11'sd2 - $signed({2'd0, delay_d}) - $signed({9'd0, fill_position});
+  assign fill_offset = 11'sd2 - $signed({2'd0, delay_local}) - $signed({9'd0, fill_position});
   assign fill_lead = lead + 32'(fill_offset);
   assign fill_zero = fill_lead[31];
-  assign fill_address = align[8:0] - delay_d + 9'd2 - {7'd0, fill_position};
+  assign fill_address = align[8:0] - delay_local + 9'd2 - {7'd0, fill_position};
 
   // Arbitrate the single port: write, then shadow fill, then tap-0 read
   assign grant_write = write_request;
