@@ -27,7 +27,7 @@ include flow/checks.mk
 # Continuous integration: RTL checks, flow through global placement with spares
 # and chains, early sign-off and the floorplan check
 ci:
-	$(SIGNOFF) run signoff/pimc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/pimc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 	$(MAKE) ci-place
 	$(SIGNOFF) run signoff/pimc.toml --early $(BUILD)/3_2_dft.odb -j 8 --out build/signoff/ci-early
 	$(MAKE) check-floorplan

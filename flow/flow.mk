@@ -112,3 +112,26 @@ check-floorplan-bad:
 			|| { echo "flow: bad floorplan not caught: $$item"; missing=1; }; \
 		done < tests/cases/floorplan_bad/expected_failures.txt; exit $$missing
 	@echo "flow: the bad floorplan fails as expected"
+
+# Picture of the final layout for the README
+$(FLOW_BUILD)/reports/6_final_layout.png: $(FLOW_BUILD)/6_final.gds flow/lib/picture.py
+	$(PYTHON_EXE) flow/lib/picture.py $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/handoff/$(FLOW_BLOCK)_$(corner).lib)
+
+.PHONY: handoff
+handoff: $(HANDOFF_LIBS) $(FLOW_BUILD)/6_final.gds
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/handoff/$(FLOW_BLOCK).gds
+	cp $(FLOW_BUILD)/6_final.lef $(FLOW_BUILD)/handoff/$(FLOW_BLOCK).lef
+	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/handoff/$(FLOW_BLOCK).v
+	cp $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/handoff/$(FLOW_BLOCK).spef
+	cp $(FLOW_BUILD)/6_final.sdc $(FLOW_BUILD)/handoff/$(FLOW_BLOCK).sdc
+	@ls -l $(FLOW_BUILD)/handoff
+
+# One session for each corner, so that a view never takes another corner's delays
+$(FLOW_BUILD)/handoff/$(FLOW_BLOCK)_%.lib: $(FLOW_BUILD)/6_final.odb flow/lib/handoff.tcl
+	@mkdir -p $(@D)
+	$(FLOW_ENV) HANDOFF_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-log $(FLOW_BUILD)/logs/handoff_$*.log flow/lib/handoff.tcl

@@ -11,9 +11,8 @@ if {![grt::have_routes]} {
     error "the global route database holds no routes"
 }
 
-# Route signals on met1 to met4 only, since met5 is the chip's grid
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_2_route_drc.rpt \
+# Route signals on met1 to met4 only, as set_routing_layers gives them, since met5 is the chip's grid
+detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_2_route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
 stage_log "detailed route done after [expr {[clock seconds] - $stage_start}] s"
 
@@ -21,8 +20,7 @@ stage_log "detailed route done after [expr {[clock seconds] - $stage_start}] s"
 if {[check_antennas]} {
     repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     connect_supplies
-    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-        -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $build_dir/reports/5_2_route_antenna.rpt
 stage_log "antenna check done after [expr {[clock seconds] - $stage_start}] s"

@@ -17,6 +17,14 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 stage_log "repair_design done after [expr {[clock seconds] - $stage_start}] s"
 
+# Size and buffer the paths that miss setup in functional mode, with the test inputs held low
+foreach port $functional_low_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_passes $place_setup_passes
+read_constraints
+stage_log "repair_timing done after [expr {[clock seconds] - $stage_start}] s"
+
 # Legalize, keeping tie cells apart from their neighbours
 # A conb_1 abutting some cells breaks npc.2, so it gets a site of padding on both sides.
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding

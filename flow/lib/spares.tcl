@@ -227,13 +227,15 @@ proc insert_spares {} {
     # Extra groups beside the residual saturation stage
     lassign [saturation_center] center_x center_y found
     set offset [dbu 15.0]
-    foreach {dx dy} {-1 -1 1 -1 -1 1 1 1 -2 0 2 0} {
-        if {$count - $grid_count >= $spare_saturation_groups} {
-            break
+    foreach dy {-1 1 0 -2 2} {
+        foreach dx {-1 1 -2 2 -3 3} {
+            if {$count - $grid_count >= $spare_saturation_groups} {
+                break
+            }
+            set place [nearest_row_point $segments [expr {$center_x + $dx * $offset}] [expr {$center_y + $dy * $offset}]]
+            add_spare_group ${spare_prefix}_$count $spare_saturation_type $place
+            incr count
         }
-        set place [nearest_row_point $segments [expr {$center_x + $dx * $offset}] [expr {$center_y + $dy * $offset}]]
-        add_spare_group ${spare_prefix}_$count $spare_saturation_type $place
-        incr count
     }
 
     connect_supplies

@@ -12,8 +12,6 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 
 # Detailed route
-set route_bottom_layer met1
-set route_top_layer met4
 set route_end_iteration 64
 
 # Finish

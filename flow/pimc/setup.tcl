@@ -61,6 +61,8 @@ set conb_padding 1
 set high_fanout_threshold 200
 # Repair to 10% inside the slew and capacitance limits, so that legalization leaves none over them.
 set repair_margin 10
+set place_setup_margin 0.1
+set place_setup_passes 10
 
 # Scan
 # Chains 0 to 14 take the clk registers and chain 15 the axi_clk registers, as the constraints expect.
@@ -90,7 +92,9 @@ set spare_types {
 set spare_prefix spare
 set spare_saturation_cells {*u_mac*sat*}
 set spare_saturation_ports {res_*}
-set spare_saturation_groups 4
+# Change (b) of the respin needs 28 gates for the four residual outputs, 16 of them 4-input NORs,
+# so a wide group for each NOR stands beside the saturation stage.
+set spare_saturation_groups 16
 set spare_saturation_type wide
 
 # Reports
