@@ -444,23 +444,30 @@ behind ``clock_gate`` cells (sky130 ``sdlclkp``) whose test enable is
 Size
 ----
 
-The first synthesis at 8 weights (``make synth``, flat, mapped for delay at
-the slow corner) gives these counts per unit, mapped with the units kept
-apart:
+Synthesis at 8 weights (``make synth``, flat, mapped for delay at the slow
+corner) gives these counts per unit, mapped with the units kept apart. The
+first synthesis counted 168,020 cells. The present counts come from the RTL
+in which every multiplier's first stage ends in carry-save form (commit
+33b9d40):
 
-==============  ========  ===========  ================
-unit            cells     area (um2)   planned (cells)
-==============  ========  ===========  ================
-``u_kalman``    94,688    577,000      16,000
-``u_mac``       46,965    249,000      10,000
-``u_basis``     31,434    167,000      7,000
-``u_window``    9,582     63,700       1,500
-``u_axi``       2,147     15,100       2,000
-``u_status``    410       3,240
-==============  ========  ===========  ================
+==============  ========  ===========  ================  ==============
+unit            cells     area (um2)   planned (cells)   first synthesis
+==============  ========  ===========  ================  ==============
+``u_kalman``    85,816    539,000      16,000            94,688
+``u_mac``       35,644    197,000      10,000            46,965
+``u_basis``     26,198    148,000      7,000             31,434
+``u_window``    11,851    76,000       1,500             9,582
+``u_axi``       2,002     14,500       2,000             2,147
+``u_status``    392       3,270                          410
+==============  ========  ===========  ================  ==============
 
-The flat netlist holds 168,020 cells and 1.00 mm2 of cells, about 11,300 of
-them flip-flops. That is 4.5 times the planned 37,000 cells. The arithmetic
+The flat netlist holds 149,820 cells (144,530 without buffers and ties) and
+0.93 mm2 of cells, about 12,300 of them flip-flops. That is 4.0 times the
+planned 37,000 cells. The counts per weight below are from the first
+synthesis.
+
+At the first synthesis the flat netlist held 168,020 cells, about 11,300 of
+them flip-flops, 4.5 times the planned count. The arithmetic
 sets it: the engine's rotation of one element per cycle, its coefficient
 unit, the reciprocal square root's two Newton steps and the four complex MAC
 lanes are built from two-stage Booth multipliers of 16 to 29 bits, which
@@ -488,10 +495,11 @@ Floorplan
 ---------
 
 Utilization counts standard cells and macros over the core less the
-keep-out and its halo. With 1,000,168 um2 of cells and 1,519,579 um2 of
-SRAM at 46%, and 170 x 170 um for the keep-out with its halo, the core is
-5,506,611 um2. A 1.4:1 die with a 20 um margin between core and die is then
-2,824.62 x 2,019.20 um. The window banks form a north row (bank 0 MY, bank 1
+keep-out and its halo. With 933,694 um2 of synthesized cells and
+1,519,579 um2 of SRAM at 46%, and 170 x 170 um for the keep-out with its
+halo, the core is 5,362,103 um2. A 1.4:1 die with a 20 um margin between
+core and die is then 2,788.28 x 1,992.00 um (the first synthesis gave
+2,824.62 x 2,019.20 um). The window banks form a north row (bank 0 MY, bank 1
 R0) and a south row (bank 2 R180, bank 3 MX) at the west end, with a 60 um
 channel between the control edges of each pair. Factor bank A sits in the
 north-east corner (R0) and bank B in the south-east corner (MX). The
@@ -500,3 +508,37 @@ from the west and 55% of the height from the south, and takes no cells and
 no met1 to met3 routing within its 10 um halo. The basis bus and the weight
 broadcast pass north or south of it on met2 and met3, because met4 runs
 north and south.
+
+Clock trees
+-----------
+
+Each clock port drives its tree through a ``clkbuf_16`` placed beside the
+pin. The tree builder gives the clock gates a tree of their own and builds
+one more tree below each gate, so the registers behind a large gate are
+clocked later than the free registers, and the ``axi_clk`` tree, which
+reaches only the AXI4-Lite registers, is shorter than that of ``clk``. The
+flow therefore delays every early branch at its highest net that feeds one
+group of registers alone (one clock gate's registers, or the free registers
+of one port) until the group's mean arrival at the slow corner meets the
+90th percentile of all register arrivals. Both trees then reach their
+registers at the same time, and the paths between ``clk`` and ``axi_clk``
+see no tree skew. The SRAM clock pins are hung on the nearest leaf of the
+free ``clk`` tree, because the tree builder would clock the macros well ahead
+of the registers beside them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 33b9d40. Its synthesis at 8 weights gives the
+die outline at 46% utilization:
+
+==================  ===================================
+item                value
+==================  ===================================
+die                 2,788.28 x 1,992.00 um
+die area            5,554,253.76 um2
+core                (20.24, 21.76) to (2,768.28, 1,972.00) um
+==================  ===================================
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.

@@ -141,7 +141,14 @@ stage_log "timing after the tree: setup [format %.3f [sta::worst_slack -scene $s
  hold [format %.3f [sta::worst_slack -scene $hold_corner -min]] ns"
 
 # Repair setup, then hold at both corners, and legalize
+# Setup is repaired in functional mode, since the free scan enable times shift paths at the functional period.
+# Hold is repaired with the flow's constraints, so that the shift paths get it too.
+foreach port $functional_low_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $clock_setup_margin -repair_tns 100 -max_passes $clock_setup_passes
+read_constraints
+set_propagated_clock [all_clocks]
 stage_log "setup repair done after [expr {[clock seconds] - $stage_start}] s"
 repair_timing -hold -hold_margin $clock_hold_margin -max_buffer_percent $clock_hold_buffer_percent
 stage_log "hold repair done after [expr {[clock seconds] - $stage_start}] s"

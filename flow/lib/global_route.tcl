@@ -22,7 +22,14 @@ stage_log "timing at global route: setup [format %.3f [sta::worst_slack -scene $
  hold [format %.3f [sta::worst_slack -scene $hold_corner -min]] ns"
 global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+# Setup is repaired in functional mode, since the free scan enable times shift paths at the functional period.
+# Hold is repaired with the flow's constraints, so that the shift paths get it too.
+foreach port $functional_low_ports {
+    set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_setup_passes
+read_constraints
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
 detailed_placement
