@@ -23,11 +23,19 @@ r4     2026-12-23  detailed placement     -11.491   -2,766.55  +0.064           
 r5     2026-12-23  detailed placement     -11.479   -2,745.37  +0.064                    1,214,301 (49.9%)
 r6     2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
 r7     2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
+r8     2026-12-23  clock tree trials on   ..        ..         ..                        ..
+                   r7's placement
+r9     2026-12-23  placement              +1.512    0          +0.061                    1,159,163 (50.3%)
+r9     2026-12-23  clock tree             0.000     0          +0.048                    1,236,072 (51.7%)
+r9     2026-12-23  global route           +0.036    0          -0.009  0                 1,259,325 (52.1%)
 =====  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
-The slack columns hold the flow constraints, which leave ``scan_en`` and
-``test_mode`` free. With ``test_mode`` held at 0 the worst setup slack at
-the slow corner was -5.688 ns in r3, -5.707 ns in r4 and -5.912 ns in r6;
+Up to r7 the slack columns hold the flow constraints, which leave
+``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
+figures (both test inputs low), with propagated clocks from the clock tree
+on, and global-route parasitics at global route.
+
+With ``test_mode`` held at 0, the worst setup slack at the slow corner was -5.688 ns in r3, -5.707 ns in r4 and -5.912 ns in r6;
 r5 was not measured so. From r7 on, the flow's timing report also holds
 both test inputs low, as in functional mode: -5.912 ns WNS and
 -2,315.62 ns TNS at the slow corner, +4.388 ns at the fast one, and its
@@ -44,6 +52,10 @@ Records:
   tree (r4).
 * ``r4_tie_cells_and_rtl_paths.rst``: one tie cell for each tied input (r5),
   and the RTL paths that set the slack.
+* ``r8_clock_tree_balance.rst``: the stock tree clocks gated registers up to
+  7 ns late, and the branch balancing that brings both trees to one arrival.
+* ``r9_carry_save_netlist.rst``: the carry-save netlist meets setup at
+  placement, and the clock tree stage on it.
 
 Run r6 repaired slew and capacitance with a 10 % margin and left no pin
 over a slew, capacitance or fanout limit (251 pins in r5, by at most

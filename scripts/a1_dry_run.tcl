@@ -17,7 +17,15 @@ read_physical_views
 read_timing_views
 read_db $odb_file
 set_dont_use $dont_use_cells
+
+# Propagate the clocks only once a tree drives them; before it the port nets reach every register.
+# With a tree, the constraints count the port budgets from its mean arrival.
+set tree_built [expr {[llength [[[[block] findBTerm clk] getNet] getITerms]] < 10}]
+set ::clock_tree_built $tree_built
 read_constraints
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 puts "dry run: $odb_file"
 
 proc centre_of {insts} {
@@ -97,9 +105,8 @@ set short_b [judge "(b)" $point_b $change_b]
 # Each added gate is timed at the slow corner from its first input, on a working instance of its kind where
 # the logic has one, else on an idle spare, whose unloaded output makes the figure low. Each gate's wire
 # to and from its group, which lies within the reach above, adds 0.1 ns.
-# Propagate the clocks only once a tree drives them; before it the port nets reach every register.
-if {[llength [[[[block] findBTerm clk] getNet] getITerms]] < 10} {
-    set_propagated_clock [all_clocks]
+foreach port $functional_low_ports {
+    set_case_analysis 0 [get_ports $port]
 }
 estimate_parasitics -placement
 set slack [sta::worst_slack -scene $setup_corner -max]
@@ -150,7 +157,7 @@ foreach master $change_b_chain {
 }
 puts [format "dry run: residual output slack %.3f ns now, about %.3f ns with change (b) (%.3f ns added)" \
     $output_slack [expr {$output_slack - $added}] $added]
-puts [format "dry run: worst setup slack of the block %.3f ns" $slack]
+puts [format "dry run: worst functional setup slack of the block %.3f ns" $slack]
 
 if {$short_a || $short_b || $output_slack - $added < 0} {
     puts "dry run: FAIL"

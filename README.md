@@ -10,84 +10,101 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed block, after global placement with spares and scan chains, legalized](runs/pimc_place.png)
+![Placed block of run r9: window banks at the west end, factor banks at the east, the keep-out in red](runs/pimc_place.png)
 
-The block is not signed off. It has reached placement (revision A0, before
-clock trees and routing).
+The block is not signed off. Revision A0 has reached global routing with no overflow; the RTL
+is frozen at commit 33b9d40 with a die of 2,788.28 x 1,992.00 um
+(5,554,253.76 um2).
 
 ## Targets
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 (placed: >= -0.64 ns) | -5.912 ns, TNS -2,315.62 ns (functional mode) | r7, placed |
-| hold at ff, 1.95 V, -40 C | slack >= 0 | +0.064 ns | r3, placed |
-| RX sample to residual | <= 10 cycles | 8 cycles | bench, all runs |
-| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | bench, `workload` |
-| measurement updates per branch | >= 300,000 /s | 345,988 /s | bench, `workload` |
-| synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 168,020 | `synth`, 2026-12-22 |
-| utilization at the floorplan | 46% | 46%, 50.3% after repair and spares | r7 |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.46%, 81.7 um | CI floorplan check, 2026-12-23 |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 (placed: >= -0.64 ns) | placed +1.512 ns, TNS 0; after the clock tree 0.000 ns, TNS 0 (functional mode) | r9, 5d880fb |
+| hold at ff, 1.95 V, -40 C | slack >= 0 | +0.048 ns after the clock tree | r9, 5d880fb |
+| RX sample to residual | <= 10 cycles | 8 cycles | bench, all runs, 33b9d40 |
+| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | bench, `workload`, 33b9d40 |
+| measurement updates per branch | >= 300,000 /s | 345,990 /s | bench, `workload`, 33b9d40 |
+| synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 149,820 (144,530 without buffers and ties) | `make synth`, 33b9d40 |
+| utilization at the floorplan | 46% | 46.0%, 51.7% after the clock tree | r9 |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.28%, 100.1 um (placed) | r9, `make check-floorplan` |
 | static IR drop per rail | <= 3% | not run yet | |
+| bench coverage | 90% of lines and branches | 99.75% of lines, 99.23% of branches | `signoff --only coverage`, a7902b9 |
 
 Figures for the bench come from `signoff run signoff/pimc.toml --only bench`
-on the committed RTL. Flow figures come from the stages in `runs/README.rst`.
+on the committed RTL. Flow figures come from the runs in
+[runs/README.rst](runs/README.rst).
 
 ## Status
 
 Closed:
 
-* The RTL of every unit at full size, with `NUM_WEIGHTS` = 8.
+* The RTL of every unit at full size, with `NUM_WEIGHTS` = 8, frozen at
+  commit 33b9d40 (see the specification's RTL freeze section).
 * The reference model (`make model`), bit-exact with the RTL on seven
   replayed cases.
-* The testbench: ten runs pass, and the mutant check passes (survivors are
-  listed below).
+* The testbench: 11 runs pass, the mutant check passes, and coverage is
+  99.75% of lines and 99.23% of branches.
+* Placed timing: +1.512 ns functional setup slack at the slow corner (run r9).
 * Constraints for the `func` and `shift` modes, which pass the early sign-off
   on the placed database.
 
 Open, with the figures in `signoff/pending` where the sign-off command
 judges them:
 
-* Size. The netlist has 168,020 cells, 4.5 times the planned 37,000 and over
-  the size check's bar of 111,000. The Kalman engine's rotation, coefficient
-  and reciprocal square root datapaths and the MAC lanes are built from
-  delay-mapped Booth multipliers, which cost about 2,000 cells each. Mapping
-  the multipliers onto the kit's full adders gave 132,257 cells but missed
-  the clock by 7 ns before placement. `NUM_WEIGHTS` moves the count by little
-  (163,495 cells at 6, 170,763 at 10).
-* Placed timing misses by 5.9 ns in functional mode (runs r3 to r7): the
-  first stage of each multiplier is too deep, worst from the engine's branch
-  select into its shared complex multiplier. The RTL must register the
-  selected operands or give the multipliers a third stage. The flow's own
-  constraints leave `test_mode` free, which times the reset bypass into the
-  AXI ready outputs (-11.7 ns); functional mode has no such path.
-* Clock trees, routing, GDS and the whole sign-off run.
-* One mutant survivor wants a better test: the window's tap landing position
-  for slot 0 (`rtl/pimc_window.sv`, `land_position`), which shows only when a
-  pairing after a `DELAY` write lands in the cycle of a TX sample with S = 0.
+* Size. The netlist has 149,820 cells (144,530 without buffers and ties),
+  4.0 times the planned 37,000 and over the size check's bar of 111,000.
+  Every multiplier of the engine, the basis generator and the MAC lanes is
+  a two-stage Booth array mapped for delay at the slow corner. Mapping onto
+  the kit's full adders gave 132,257 cells on an earlier netlist but missed
+  the clock by 7 ns before placement. `NUM_WEIGHTS` moves the count by
+  little (163,495 cells at 6, 170,763 at 10, on the first netlist).
+* Detailed routing, GDS and the whole sign-off run.
+* After global routing and antenna repair, hold misses by 0.009 ns at the
+  fast corner (`u_basis.u_cordic.phase_ahead`), and about 90 pins exceed the
+  0.75 ns slew limit, the worst on the `test_mode` input (2.91 ns), which no
+  buffer drives. The ports have no buffers of their own yet. A scripted
+  repair stage on the routed database is still to be written.
+* Spare reach: on the placed database of r9 the farthest row point lies
+  100.1 um from a group, at (753.4, 1970.6) um, against 100 um.
+  Legalization after repair moved a group by more than the 3 um margin that
+  the spare stage leaves.
+* Mutants: the draw on the present RTL leaves three survivors that want
+  better tests (a row of the squarer's carry-save tree stuck at 1, bit 42 of
+  a constant in the scale unit's leading-zero test, and bit 6 of the
+  basis rotation's -32768 saturation bound). The check passes with them.
+* The window's tap landing position for slot 0 (`land_position` in
+  `rtl/pimc_window.sv`) survived as a mutant in an earlier draw. A
+  standalone comparison over 10 million cycles of random legal traffic
+  found it different only in taps loaded during the 12-cycle `DELAY` block,
+  which feed only uncancelled samples, so it looks unobservable at the
+  ports.
+* No run reaches the reciprocal square root's zero code: with P0 = 0 every
+  axis is capped, and otherwise alpha stays at 16 or more, so
+  `STATUS.rsqrt_zero` is never set in the bench.
 * An impulse-response probe with `DELAY` written as 6 or 7 saw the response
   one RX sample earlier than its own reading of the `DELAY` row of
   `doc/interface.rst` predicts. The model's `delay` case, which changes D in
   mid-traffic, passes bit-exact, so the probe's reading or the document's
-  wording is in doubt. The probe was kept out of the bench until the rule is
-  settled, and the bench sweeps D = 5 only.
+  wording is in doubt.
 * 9 and 10 weights miss 300,000 updates per second with the serial
   process-noise schedule.
 
 ## Building and testing
 
 You need the tools of this machine's `chip` image on the path: Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 with
-NumPy, and the sign-off command `signoff`, which judges every check of the
-project. The sky130A PDK is read from `$PDK_ROOT`.
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout's Python
+module, Python 3 with NumPy, and the sign-off command `signoff`, which judges
+every check of the project. The sky130A PDK is read from `$PDK_ROOT`.
 
 The test command, which CI runs, is
 
     make ci
 
-It runs the testbench and the mutant check through `signoff`, the flow
-through global placement with spares and scan chains, the early sign-off on
-that database and the floorplan check (which must also fail on the bad
-floorplan in `tests/cases/floorplan_bad`).
+It runs the testbench, the mutant check and coverage through `signoff`, the
+flow through global placement with spares and scan chains, the early
+sign-off on that database and the floorplan check (which must also fail on
+the bad floorplan in `tests/cases/floorplan_bad`).
 
 Other targets:
 
@@ -97,23 +114,29 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the testbench through `signoff` |
 | `make synth` | `build/pimc/1_synth.v` and its cell count per unit |
-| `make floorplan`, `make place` | `build/pimc/2_floorplan.odb`, `build/pimc/3_place.odb` |
+| `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds` |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC in `build/pimc/handoff` |
+| `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below |
+| `make check-floorplan` | utilization, keep-out (cells and met1 to met3 wires), pin edges, macro orientations, routing layers, spare share and reach, spare flops and chains |
+| `make scan-shift`, `make four-state` | the scan shift simulation through all 16 chains, and the four-state Icarus run of the netlist after reset; each has a `-bad` twin that must fail |
+| `make power-sources` | regenerates `signoff/pimc_power.toml`, the drop analysis's feed points at both ends of every met5 strap |
 
-Make `build/` a link to a folder outside the checkout if you want the
-databases kept apart. Flat timing across a hierarchy does not apply, because
-the block is flat.
+A stage runs again only when the content of one of its inputs changes. Make
+`build/` a link to a folder outside the checkout if you want the databases
+kept apart. Flat timing across a hierarchy does not apply, because the block
+is flat.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `pimc` |
-| `tb/` | the self-checking testbench `pimc_tb` |
+| `tb/` | the self-checking testbench `pimc_tb`, and the scan shift and four-state netlist benches |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated bench cases and the bad floorplan input |
+| `tests/cases/` | generated bench cases, and the bad inputs of the project's own checks |
 | `constraints/` | SDC for `func` and `shift`, and the flow's copy |
 | `flow/` | the Tcl flow library, per-block settings and make rules |
-| `scripts/` | the floorplan check |
-| `signoff/` | sign-off configuration and locked limits |
+| `scripts/` | the floorplan check, the netlist simulations, the A1 dry run and the feed-point generator |
+| `signoff/` | sign-off configuration, feed points and locked limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | the table of runs, run records and pictures |
