@@ -24,13 +24,14 @@ define run_stage
 		-log $(FLOW_BUILD)/logs/$(2).log $(1) | { grep --line-buffered -E '^\[flow\]|ERROR|^Error' || true; }
 endef
 
-.PHONY: floorplan place cts grt route final gds FORCE
+.PHONY: floorplan place cts grt route eco final gds FORCE
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -45,10 +46,12 @@ STAGE_INPUTS_4_cts := $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS)
 STAGE_INPUTS_5_1_grt := $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/global_route.tcl flow/lib/report.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl
 STAGE_INPUTS_5_2_route := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SETUP) flow/lib/detail_route.tcl flow/$(FLOW_BLOCK)/route.tcl
+STAGE_INPUTS_5_3_eco := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/eco.tcl \
+	flow/$(FLOW_BLOCK)/route.tcl flow/$(FLOW_BLOCK)/eco.tcl
 STAGE_INPUTS_6_final := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl
 
-FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 6_final
+FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_BUILD)/stamps/$(stage).inputs: $(STAGE_INPUTS_$(stage))))
 
 # Rewrite a stage's stamp only when the checksums of its inputs change
@@ -77,6 +80,11 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/5_1_grt.inputs
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/5_2_route.inputs
 	$(call run_stage,flow/lib/detail_route.tcl,5_2_route)
+
+# The routed repair stage is not yet in the chain to the final database: it has run only up to its
+# repairs, on the global-route database of r9.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/5_3_eco.inputs
+	$(call run_stage,flow/lib/eco.tcl,5_3_eco)
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/stamps/6_final.inputs
 	$(call run_stage,flow/lib/finish.tcl,6_final)

@@ -1,0 +1,91 @@
+# Routed repair stage
+
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+source flow/$block_name/route.tcl
+source flow/$block_name/eco.tcl
+set stage_start [clock seconds]
+set ::clock_tree_built 1
+open_stage $build_dir/5_2_route.odb
+set_propagated_clock [all_clocks]
+
+# Time on the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+stage_log "before repair: setup [format %.3f [sta::worst_slack -scene $setup_corner -max]] ns,\
+ hold [format %.3f [sta::worst_slack -scene $hold_corner -min]] ns"
+
+# Keep every placed cell where it is, so that only new and resized cells move
+set placed {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+array set before {}
+foreach inst [[block] getInsts] {
+    set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
+}
+
+# Buffer every data port, and the inputs that case analysis hides from the port buffering
+# The first legalization sets up the placer's rows, which the port buffering needs, and moves nothing.
+global_route -start_incremental
+set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
+detailed_placement
+buffer_ports -inputs -outputs -buffer_cell $eco_port_buffer
+foreach port $eco_hidden_ports {
+    set net [[[block] findBTerm $port] getNet]
+    if {[llength [$net getITerms]] > 0 && ![string match *buf* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+        set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -net [$net getName] -buffer_cell $eco_port_buffer -location [list $x $y] \
+            -buffer_name ${port}_input_buffer -net_name ${port}_input
+    }
+}
+
+# Repair slew, capacitance and hold on the extracted wires
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+stage_log "repair done after [expr {[clock seconds] - $stage_start}] s"
+
+# Legalize the new and resized cells alone
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+connect_supplies
+
+# Take the wires off every net whose pins were added, resized or moved, and route those nets again
+set touched {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [$inst getMaster]
+        && [lindex $before($name) 1] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![is_supply $iterm]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+stage_log "[dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
+stage_log "routing done after [expr {[clock seconds] - $stage_start}] s"
+
+save_stage 5_3_eco
+stage_log "routed repair stage took [expr {[clock seconds] - $stage_start}] s"
