@@ -101,7 +101,8 @@ Plan review
      - Orientations MY, R0, R180 and MX put the control edges face to face
        across one channel of at least 60 um, with a 20 um margin without
        rows around the core.
-     - floorplan check in CI, global route overflow
+     - floorplan check in CI; run r9's global route, with no overflow on
+       any layer
    * - R10
      - About 140 spare groups of the first size came to 2.75% to 4.2% of
        the cell area, and "every core point" included the SRAMs and the
@@ -110,12 +111,14 @@ Plan review
      - Two small alternating group types, about 2.2% in all, with coverage
        measured over the rows.
      - floorplan check: spare area share and largest distance to a group
+       (run r9: 2.28%, and 100.1 um after placement, which misses)
    * - R11
      - The east-west buses could not cross the keep-out on met4, which
        runs north and south.
      - low
      - Both buses pass north or south of the keep-out on met2 and met3.
-     - global route overflow map around the keep-out
+     - run r9's global route: no overflow on any layer, around the keep-out
+       or elsewhere
 
 Second review
 -------------

@@ -78,8 +78,8 @@ set synchronizer_patterns {*u_reset_core* *u_reset_axi*}
 set spare_pitch 135.0
 set spare_area_share 2.2
 set spare_reach 100.0
-# Gaps are filled 3 um short of the reach, so that legalization keeps every row point within it.
-set spare_reach_margin 3.0
+# Gaps are filled 8 um short of the reach, so that legalization keeps every row point within it.
+set spare_reach_margin 8.0
 set spare_clock_port clk
 set spare_types {
     small {sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1
