@@ -27,9 +27,11 @@ is frozen at commit 33b9d40 with a die of 2,788.28 x 1,992.00 um
 | measurement updates per branch | >= 300,000 /s | 345,990 /s | bench, `workload`, 33b9d40 |
 | synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 149,820 (144,530 without buffers and ties) | `make synth`, 33b9d40 |
 | utilization at the floorplan | 46% | 46.0%, 51.7% after the clock tree | r9 |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.28%, 100.1 um (placed) | r9, `make check-floorplan` |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.55%, 91.6 um after spares and scan (100.1 um in r9, before the wider gap margin) | `make ci-place check-floorplan`, 337fcf8 |
 | static IR drop per rail | <= 3% | not run yet | |
 | bench coverage | 90% of lines and branches | 99.75% of lines, 99.23% of branches | `signoff --only coverage`, a7902b9 |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,653 flops, 823 or 824 per `clk` chain, 300 on `axi_clk` | `make scan-shift` on r9's placed database |
+| no control output unknown after reset | four-state run of the netlist | PASS: 414 samples of 10 control bits | `make four-state` on r9's placed database |
 
 Figures for the bench come from `signoff run signoff/pimc.toml --only bench`
 on the committed RTL. Flow figures come from the runs in
@@ -65,10 +67,10 @@ judges them:
   0.75 ns slew limit, the worst on the `test_mode` input (2.91 ns), which no
   buffer drives. The ports have no buffers of their own yet. A scripted
   repair stage on the routed database is still to be written.
-* Spare reach: on the placed database of r9 the farthest row point lies
-  100.1 um from a group, at (753.4, 1970.6) um, against 100 um.
-  Legalization after repair moved a group by more than the 3 um margin that
-  the spare stage leaves.
+* Spare reach: runs r9 were placed with a gap margin of 3 um, and their
+  farthest row point lay 100.1 um from a group. The spare stage now fills
+  gaps 8 um short of the reach (91.6 um on the same netlist), and no run
+  past spares and scan has been made with it.
 * Mutants: the draw on the present RTL leaves three survivors that want
   better tests (a row of the squarer's carry-save tree stuck at 1, bit 42 of
   a constant in the scale unit's leading-zero test, and bit 6 of the
