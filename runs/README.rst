@@ -28,6 +28,8 @@ r8     2026-12-23  clock tree trials on   ..        ..         ..               
 r9     2026-12-23  placement              +1.512    0          +0.061                    1,159,163 (50.3%)
 r9     2026-12-23  clock tree             0.000     0          +0.048                    1,236,072 (51.7%)
 r9     2026-12-23  global route           +0.036    0          -0.009  0                 1,259,325 (52.1%)
+r9     2026-12-23  detailed route,        ..        ..         ..                        ..
+                   unfinished at 2 h
 =====  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
@@ -56,6 +58,10 @@ Records:
   7 ns late, and the branch balancing that brings both trees to one arrival.
 * ``r9_carry_save_netlist.rst``: the carry-save netlist meets setup at
   placement, and the clock tree stage on it.
+* ``r9_global_route.rst``: global route with no overflow, its repair, and the
+  detailed route that did not finish.
+* ``r9_a1_dry_run.rst``: spare gates near both changes of respin A1, and the
+  residual path with change (b).
 
 Run r6 repaired slew and capacitance with a 10 % margin and left no pin
 over a slew, capacitance or fanout limit (251 pins in r5, by at most

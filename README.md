@@ -12,8 +12,9 @@ slave for settings and status. The specification is in
 
 ![Placed block of run r9: window banks at the west end, factor banks at the east, the keep-out in red](runs/pimc_place.png)
 
-The block is not signed off. Revision A0 has reached global routing with no overflow; the RTL
-is frozen at commit 33b9d40 with a die of 2,788.28 x 1,992.00 um
+The block is not signed off. Revision A0 has reached global routing with no
+overflow (run r9), and its detailed route has not finished. The RTL is
+frozen at commit 33b9d40 with a die of 2,788.28 x 1,992.00 um
 (5,554,253.76 um2).
 
 ## Targets
@@ -61,12 +62,16 @@ judges them:
   the kit's full adders gave 132,257 cells on an earlier netlist but missed
   the clock by 7 ns before placement. `NUM_WEIGHTS` moves the count by
   little (163,495 cells at 6, 170,763 at 10, on the first netlist).
-* Detailed routing, GDS and the whole sign-off run.
+* Detailed routing, GDS and the whole sign-off run. The detailed route of
+  r9 ran at 4 threads and had not finished after two hours, when the
+  session ended (`runs/r9_global_route.rst`).
 * After global routing and antenna repair, hold misses by 0.009 ns at the
-  fast corner (`u_basis.u_cordic.phase_ahead`), and about 90 pins exceed the
+  fast corner (`u_basis.u_cordic.phase_ahead`), and 170 pins exceed the
   0.75 ns slew limit, the worst on the `test_mode` input (2.91 ns), which no
-  buffer drives. The ports have no buffers of their own yet. A scripted
-  repair stage on the routed database is still to be written.
+  buffer drives. The ports have no buffers of their own yet. The routed
+  repair stage (`make eco`, `flow/lib/eco.tcl`) buffers them and repairs
+  slew, capacitance and hold; its repairs took hold to +0.050 ns on the
+  global-route database, and it has not run on a routed one.
 * Spare reach: runs r9 were placed with a gap margin of 3 um, and their
   farthest row point lay 100.1 um from a group. The spare stage now fills
   gaps 8 um short of the reach (91.6 um on the same netlist), and no run
