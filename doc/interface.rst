@@ -95,7 +95,11 @@ offset   name              type  reset        fields
 =======  ================  ====  ===========  ========================================
 
 The counters are 32 bits and wrap, except ``UPDATE_LAT``, which counts 16 bits
-and saturates.
+and saturates. It counts on while new weights wait for the next sample.
+A ``STATUS`` write clears the flags whose bits are 1 only when ``wstrb[0]`` is
+set. A ``SPACING`` write clears it whatever ``wstrb`` holds. A read returns
+the value sampled at its address handshake, even if the register is written
+while the response waits.
 
 Ordering and collisions
 -----------------------
@@ -142,7 +146,9 @@ write handshake at E                             the core uses the new setting f
                                                  and a TX sample with ``tx_valid`` in cycle E or
                                                  later reads the new ``NCO_STEP``.
 ``STATUS`` or ``SPACING`` write at E             the register clears at edge E+1, and an event
-                                                 that sets it at the same edge wins
+                                                 that sets it at the same edge wins. An RX
+                                                 sample taken at that edge leaves its spacing
+                                                 in ``SPACING`` as both least and greatest.
 ``DELAY`` write at E                             RX samples with ``rx_valid`` in cycles E-1 to
                                                  E+10 set no pairing and pass uncancelled. The
                                                  first RX sample from cycle E+11 on pairs with
