@@ -27,23 +27,10 @@ foreach inst [[block] getInsts] {
     set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
 }
 
-# Buffer every data port, and the inputs that case analysis hides from the port buffering
-# The first legalization sets up the placer's rows, which the port buffering needs, and moves nothing.
+# Legalize once, so that the placer's rows are set up, then count what the extracted wires break
 global_route -start_incremental
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
 detailed_placement
-buffer_ports -inputs -outputs -buffer_cell $eco_port_buffer
-foreach port $eco_hidden_ports {
-    set net [[[block] findBTerm $port] getNet]
-    if {[llength [$net getITerms]] > 0 && ![string match *buf* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
-        set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
-        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-        insert_buffer -net [$net getName] -buffer_cell $eco_port_buffer -location [list $x $y] \
-            -buffer_name ${port}_input_buffer -net_name ${port}_input
-    }
-}
-
 # Repair slew, capacitance and hold on the extracted wires
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
@@ -76,16 +63,21 @@ foreach inst [[block] getInsts] {
         }
     }
 }
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+if {[dict size $touched] == 0} {
+    global_route -end_incremental
+    stage_log "the extracted wires needed no repair: the routed database is kept as it is"
+} else {
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    stage_log "[dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+    stage_log "routing done after [expr {[clock seconds] - $stage_start}] s"
 }
-stage_log "[dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
-stage_log "routing done after [expr {[clock seconds] - $stage_start}] s"
 
 save_stage 5_3_eco
 stage_log "routed repair stage took [expr {[clock seconds] - $stage_start}] s"

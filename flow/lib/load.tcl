@@ -218,3 +218,18 @@ proc buffer_high_fanout {threshold} {
         stage_log "buffered $name: $loads loads, [llength $leaves] leaf and [llength $branches] branch buffers"
     }
 }
+
+# Buffer every data input and output at its pin, and the inputs that case analysis hides from buffer_ports
+proc buffer_port_nets {} {
+    global port_buffer case_held_ports
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
+    foreach port $case_held_ports {
+        set bterm [[block] findBTerm $port]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -location [list $x $y] \
+            -buffer_name ${port}_input_buffer -net_name ${port}_input
+        stage_log "buffered the $port input, which case analysis holds"
+    }
+}

@@ -10,11 +10,17 @@ open_stage $build_dir/3_2_dft.odb
 repair_tie_fanout -separation 0 $tie_master/LO
 repair_tie_fanout -separation 0 $tie_master/HI
 
-# Buffer the widest nets, then repair slew, capacitance and fanout
+# Buffer every data port, then the widest nets, then repair slew, capacitance and fanout
+buffer_port_nets
 buffer_high_fanout $high_fanout_threshold
 connect_supplies
 estimate_parasitics -placement
+# The test mode input is held low by case analysis, which would hide its long net from the repair.
+foreach port $case_held_ports {
+    unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+read_constraints
 stage_log "repair_design done after [expr {[clock seconds] - $stage_start}] s"
 
 # Size and buffer the paths that miss setup in functional mode, with the test inputs held low

@@ -6,7 +6,8 @@ set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bui
 set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/1_synth.v"}]
 set views_dir [expr {[info exists ::env(FLOW_VIEWS)] ? $::env(FLOW_VIEWS) : "build/pimc/views"}]
 set sdc_files [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/pimc_flow.sdc"}]
-set thread_count 4
+# Every stage runs at this thread count, whatever make or the command line asks, so that runs repeat.
+set thread_count 12
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -59,6 +60,10 @@ set macro_grid_halo 2.0
 set place_density 0.50
 set conb_padding 1
 set high_fanout_threshold 200
+# Every data port gets a buffer at its pin. test_mode is held low by case analysis in the flow,
+# so buffer_ports skips it, and it is buffered and repaired with the hold released.
+set port_buffer sky130_fd_sc_hd__buf_4
+set case_held_ports {test_mode}
 # Repair to 10% inside the slew and capacitance limits, so that legalization leaves none over them.
 set repair_margin 10
 set place_setup_margin 0.1
