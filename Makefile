@@ -34,9 +34,12 @@ ci:
 
 # Every stage from the sources to GDS, the whole sign-off in both modes, and the project's own checks.
 # Each step runs even when one before it fails, and the target fails if any of them did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@failed=0; \
-	$(SIGNOFF) run signoff/pimc.toml -j 8 --out build/signoff/pimc || failed=1; \
+	$(SIGNOFF) run signoff/pimc.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/pimc || failed=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) scan-shift scan-shift-bad SIM_ODB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) four-state four-state-bad SIM_ODB=$(BUILD)/6_final.odb || failed=1; \

@@ -2529,10 +2529,60 @@ module pimc_tb;
     reg_check(REG_UPDATE_LAT, UPDATE_LAT_LIMIT, 32'hFFFFFFFF, $sformatf("UPDATE_LAT after new weights waited %0d cycles", LATENCY_GAP));
   endtask
 
+  // A real basis, real RX and a real factor keep every weight real, so each Q residual equals rx_q
+  localparam logic [31:0] REAL_MEAS_VAR = 32'h08000000;
+  localparam int REAL_SAMPLES = 200;
+
+  // Measure with alpha between 2^27 and 2^28 codes, so that every column takes the shift k = 6
+  task automatic real_weights_wide_alpha();
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    int complex_count;
+    int first_complex;
+    note($sformatf("limits: with MEAS_VAR 0x%08h and a real basis, every Q residual stays 0 while the weights adapt",
+                   REAL_MEAS_VAR));
+    reg_write(REG_MEAS_VAR0, REAL_MEAS_VAR);
+    reg_write(REG_MEAS_VAR1, REAL_MEAS_VAR);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_CONTROL, 32'h7);
+    reg_read(REG_UPDATES0, updates_before);
+    captured.delete();
+    capture_on = 1;
+    constant_stop = 0;
+    constant_stream(REAL_SAMPLES);
+    wait_cycles(RX_LATENCY_LIMIT + 4);
+    capture_on = 0;
+    reg_read(REG_UPDATES0, updates_after);
+
+    // Check both Q residuals of every sample
+    complex_count = 0;
+    first_complex = -1;
+    foreach (captured[k]) begin
+      if (captured[k][31:16] != 16'h0 || captured[k][63:48] != 16'h0) begin
+        complex_count++;
+        if (first_complex < 0)
+          first_complex = k;
+      end
+    end
+    note($sformatf("limits: %0d residuals, %0d updates of branch 0, last residual I %0d and %0d",
+                   captured.size(), updates_after - updates_before,
+                   $signed(captured[captured.size() - 1][15:0]), $signed(captured[captured.size() - 1][47:32])));
+    if (captured.size() != REAL_SAMPLES)
+      report_error($sformatf("limits: %0d residuals with the wide alpha, expected %0d", captured.size(), REAL_SAMPLES));
+    if (complex_count != 0)
+      report_error($sformatf("limits: %0d residuals with a nonzero Q part from a real basis, the first at sample %0d (%0h)",
+                             complex_count, first_complex, captured[first_complex]));
+    if (updates_after == updates_before)
+      report_error("limits: no update of branch 0 committed with the wide alpha");
+    else if ($signed(captured[captured.size() - 1][15:0]) == RAIL_RX)
+      report_error("limits: branch 0 residual still uncancelled after the updates with the wide alpha");
+  endtask
+
   task automatic run_limits();
     watchdog_cycles = 90000;
     weight_rails();
     update_latency_limit();
+    real_weights_wide_alpha();
   endtask
 
   // Directed run: gain-step flags
@@ -2704,7 +2754,7 @@ module pimc_tb;
         watchdog_cycles = 20000;
         run_axi();
       end
-      // Weights at both rails, UPDATE_LAT saturated
+      // Weights at both rails, UPDATE_LAT saturated, real weights with a wide alpha
       "limits": run_limits();
       // Gain-step counting on every phase between the clocks
       "gainstep": begin

@@ -76,10 +76,16 @@ judges them:
   farthest row point lay 100.1 um from a group. The spare stage now fills
   gaps 8 um short of the reach (91.6 um on the same netlist), and no run
   past spares and scan has been made with it.
-* Mutants: the draw on the present RTL leaves three survivors that want
-  better tests (a row of the squarer's carry-save tree stuck at 1, bit 42 of
-  a constant in the scale unit's leading-zero test, and bit 6 of the
-  basis rotation's -32768 saturation bound). The check passes with them.
+* Mutants: the draw on the present RTL leaves two survivors that no short
+  run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
+  square only when the column product's real part reaches 2^23 codes, and
+  the largest found over the cases, extreme settings and a bound with every
+  basis component at full scale is 7.64e6, under 8.39e6. Bit 6 of the
+  basis rotation's -32768 bound acts only on a term below -32768, and the
+  terms stay within +/-16384 for every TX input. The `limits` run now
+  catches the third survivor of the earlier draw (a constant bit of the
+  scale unit's leading-zero test) by checking that a real basis with a
+  measurement variance of 0x08000000 leaves every Q residual at 0.
 * The window's tap landing position for slot 0 (`land_position` in
   `rtl/pimc_window.sv`) survived as a mutant in an earlier draw. A
   standalone comparison over 10 million cycles of random legal traffic
