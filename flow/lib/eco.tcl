@@ -31,8 +31,14 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
 detailed_placement
-# Repair slew, capacitance and hold on the extracted wires
+# Repair slew, capacitance, functional setup and then hold on the extracted wires
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+foreach port $functional_low_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
+read_constraints
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 stage_log "repair done after [expr {[clock seconds] - $stage_start}] s"
 
