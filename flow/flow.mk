@@ -48,7 +48,7 @@ STAGE_INPUTS_5_1_grt := $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS)
 STAGE_INPUTS_5_2_route := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SETUP) flow/lib/detail_route.tcl flow/$(FLOW_BLOCK)/route.tcl
 STAGE_INPUTS_5_3_eco := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/eco.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl flow/$(FLOW_BLOCK)/eco.tcl
-STAGE_INPUTS_6_final := $(FLOW_BUILD)/5_3_eco.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl \
+STAGE_INPUTS_6_final := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl
 
 FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
@@ -81,7 +81,8 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/5_1_grt.inputs
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/5_2_route.inputs
 	$(call run_stage,flow/lib/detail_route.tcl,5_2_route)
 
-# Repair on the extracted wires, and route again only the nets that the repair touched
+# Repair on the extracted wires, and route again only the nets that the repair touched.
+# It is not yet in the chain to the final database: on r10 its incremental route stopped twice.
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/5_3_eco.inputs
 	$(call run_stage,flow/lib/eco.tcl,5_3_eco)
 

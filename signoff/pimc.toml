@@ -2,10 +2,14 @@ include = ["signoff/pimc.limits.toml", "signoff/pimc_power.toml"]
 design = "design.json"
 patience = 4
 
+# The layout's folder; -D layout=FOLDER judges a database built elsewhere
+[vars]
+layout = "build/pimc"
+
 [files]
 synth = "build/pimc/1_synth.v"
-odb = "build/pimc/6_final.odb"
-gds = "build/pimc/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # SRAM abstracts with a gate area on every input pin, made by flow/lib/views.tcl
 [[macro]]
@@ -45,6 +49,16 @@ reason = "The AXI4-Lite reset is sampled as data by the two flops of its reset_s
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "The interface ignores the AXI4-Lite protection bits."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "Every register is 32 bits wide at a word address, so the two low byte-address bits select nothing."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0."
 
 [[mode]]
 name = "func"

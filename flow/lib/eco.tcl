@@ -27,6 +27,10 @@ foreach inst [[block] getInsts] {
     set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
 }
 
+# Protect the nets that detailed routing left over an antenna ratio
+# Their diodes are new cells, so the nets are routed again with the repair below.
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+
 # Legalize once, so that the placer's rows are set up, then count what the extracted wires break
 global_route -start_incremental
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
@@ -79,7 +83,8 @@ if {[dict size $touched] == 0} {
         }
     }
     stage_log "[dict size $touched] nets to route again"
-    global_route -end_incremental
+    # Hold buffers crowd a few gcells past the global router's capacity, which detailed routing resolves.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
     detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
     stage_log "routing done after [expr {[clock seconds] - $stage_start}] s"
 }
