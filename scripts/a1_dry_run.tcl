@@ -84,14 +84,27 @@ puts [format "dry run: change (a) site at (%.1f, %.1f) um from %d registers" [um
 set short_a [judge "(a)" $point_a $change_a]
 
 # Change (b): the registers that drive the residual outputs
+# The search steps back through the port buffers, which stand at the pins, away from the saturation stage.
 set sites_b {}
 foreach bterm [[block] getBTerms] {
-    if {[string match res_\[iq\]* [$bterm getName]]} {
-        foreach iterm [[$bterm getNet] getITerms] {
+    if {![string match res_\[iq\]* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                lappend sites_b [$iterm getInst]
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq "" || ![string match *__buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne ""} {
+        lappend sites_b $driver
     }
 }
 if {[llength $sites_b] == 0} {

@@ -77,7 +77,7 @@ proc std_cell_area {{filter {}}} {
     set area 0.0
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match FILLER_* [$inst getName]]} {
             continue
         }
         if {$filter ne "" && ![string match $filter [$inst getName]]} {

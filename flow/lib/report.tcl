@@ -52,7 +52,8 @@ proc report_stage_area {stage} {
     set spare_area [std_cell_area ${spare_prefix}_*]
     set cells 0
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"
+            && ![string match FILLER_* [$inst getName]]} {
             incr cells
         }
     }
