@@ -10,29 +10,29 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed block of run r9: window banks at the west end, factor banks at the east, the keep-out in red](runs/pimc_place.png)
+![Routed block of run r10 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
 
-The block is not signed off. Revision A0 has reached global routing with no
-overflow (run r9), and its detailed route has not finished. The RTL is
-frozen at commit 33b9d40 with a die of 2,788.28 x 1,992.00 um
-(5,554,253.76 um2).
+The block is not signed off. Revision A0 has reached GDS once (run r10),
+and the whole sign-off run on it ends in SIGNOFF FAIL, with every miss
+listed below and in `signoff/pending`. The RTL is frozen at commit 33b9d40
+with a die of 2,788.28 x 1,992.00 um (5,554,253.76 um2).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 (placed: >= -0.64 ns) | placed +1.512 ns, TNS 0; after the clock tree 0.000 ns, TNS 0 (functional mode) | r9, 5d880fb |
-| hold at ff, 1.95 V, -40 C | slack >= 0 | +0.048 ns after the clock tree | r9, 5d880fb |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | -0.199 ns, 2 of 25,254 endpoints, TNS -0.22 ns (func); shift +13.12 ns | r10 sign-off, f16116f |
+| hold at ff, 1.95 V, -40 C | slack >= 0 | +0.006 ns in func and shift (+0.068 ns at ss) | r10 sign-off, f16116f |
 | RX sample to residual | <= 10 cycles | 8 cycles | bench, all runs, 33b9d40 |
 | innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | bench, `workload`, 33b9d40 |
 | measurement updates per branch | >= 300,000 /s | 345,990 /s | bench, `workload`, 33b9d40 |
 | synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 149,820 (144,530 without buffers and ties) | `make synth`, 33b9d40 |
-| utilization at the floorplan | 46% | 46.0%, 51.7% after the clock tree | r9 |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.55%, 91.6 um after spares and scan (100.1 um in r9, before the wider gap margin) | `make ci-place check-floorplan`, 337fcf8 |
-| static IR drop per rail | <= 3% | not run yet | |
+| utilization at the floorplan | 46% | 46.0%, 52.2% after routing | r10, `check_floorplan.tcl` on the final database |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.09% (384 groups, 25,869 um2), farthest row point 91.6 um | r10, `check_floorplan.tcl` on the final database |
+| static IR drop per rail | <= 3% | 0.43% (7.75 mV), static, at the workload's power, fed at both ends of every met5 strap | r10, `signoff --only ir` |
 | bench coverage | 90% of lines and branches | 99.75% of lines, 99.23% of branches | `signoff --only coverage`, a7902b9 |
-| scan shift through every chain | all 16 chains shift their own length | PASS: 12,653 flops, 823 or 824 per `clk` chain, 300 on `axi_clk` | `make scan-shift` on r9's placed database |
-| no control output unknown after reset | four-state run of the netlist | PASS: 414 samples of 10 control bits | `make four-state` on r9's placed database |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,654 flops, 823 or 824 per `clk` chain, 300 on `axi_clk` | `make scan-shift` on r10's final database |
+| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (50 s) | `make four-state` on r10's final database |
 
 Figures for the bench come from `signoff run signoff/pimc.toml --only bench`
 on the committed RTL. Flow figures come from the runs in
@@ -48,7 +48,11 @@ Closed:
   replayed cases.
 * The testbench: 11 runs pass, the mutant check passes, and coverage is
   99.75% of lines and 99.23% of branches.
-* Placed timing: +1.512 ns functional setup slack at the slow corner (run r9).
+* Placed timing: +1.512 ns functional setup slack at the slow corner (runs r9
+  and r10).
+* Layout checks of sign-off on r10: placement, grid, macros, routing (no
+  router marker, open or short), LVS, equivalence with the synthesized
+  netlist, crossings, constraints and exceptions pass.
 * Constraints for the `func` and `shift` modes, which pass the early sign-off
   on the placed database.
 
@@ -62,20 +66,31 @@ judges them:
   the kit's full adders gave 132,257 cells on an earlier netlist but missed
   the clock by 7 ns before placement. `NUM_WEIGHTS` moves the count by
   little (163,495 cells at 6, 170,763 at 10, on the first netlist).
-* Detailed routing, GDS and the whole sign-off run. The detailed route of
-  r9 ran at 4 threads and had not finished after two hours, when the
-  session ended (`runs/r9_global_route.rst`).
-* After global routing and antenna repair, hold misses by 0.009 ns at the
-  fast corner (`u_basis.u_cordic.phase_ahead`), and 170 pins exceed the
-  0.75 ns slew limit, the worst on the `test_mode` input (2.91 ns), which no
-  buffer drives. The ports have no buffers of their own yet. The routed
-  repair stage (`make eco`, `flow/lib/eco.tcl`) buffers them and repairs
-  slew, capacitance and hold; its repairs took hold to +0.050 ns on the
-  global-route database, and it has not run on a routed one.
-* Spare reach: runs r9 were placed with a gap margin of 3 um, and their
-  farthest row point lay 100.1 um from a group. The spare stage now fills
-  gaps 8 um short of the reach (91.6 um on the same netlist), and no run
-  past spares and scan has been made with it.
+* Sign-off of r10 (`runs/r10_first_full_pass.rst`). Functional setup at
+  ss misses by 0.199 ns on two endpoints of the Kalman scale unit. 934 pins
+  exceed the 0.75 ns slew limit at ss on sign-off's maximum-RC extraction,
+  which the flow's repairs on global-route estimates did not foresee, and
+  one SRAM data output carries 28.25 fF against 27.56 fF. Ten nets break
+  the antenna side-area ratio on met3 (worst 810 against 400). Port skew
+  reaches 0.527 ns against 0.5 ns on 9 of 292 port registers, and clock
+  pin slew at tt reaches 254.61 ps against 150 ps on 37 pins.
+* The final netlist's comparison with the RTL fails: 6,129 of 12,582
+  registers, the output `res_valid` and the four window banks' `web0` differ
+  over random cycles, with 162 RTL registers unpaired. Yosys re-encoded the
+  state registers `u_kalman.job` and `u_kalman.noise_phase`, which from a
+  random start behave differently, and that is the likely cause; the
+  equivalence of the final and synthesized netlists holds.
+* The bench's `resets` run fails on the final netlist from three of four
+  start states (the first AXI write after an `axi_rst_n` pulse is taken one
+  `axi_clk` cycle early), and passes on the synthesized netlist. The cause
+  is not found yet.
+* The routed repair stage (`make eco`, `flow/lib/eco.tcl`) is not in the
+  chain. On r10 its incremental global route stopped with GRT-0116, and
+  with congestion allowed its detailed route stopped with DRT-1010, so the
+  final database is finished from the detailed route.
+* The flow's own extraction of the final database reads hold at -0.478 ns
+  at ff (821 endpoints), where sign-off's corner extraction finds none, so
+  the flow's routed figures are not yet a guide for repair.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
@@ -128,8 +143,9 @@ Other targets:
 | `make bench` | the testbench through `signoff` |
 | `make synth` | `build/pimc/1_synth.v` and its cell count per unit |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds` |
+| `make eco` | the routed repair stage on the detailed route (not yet in the chain) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC in `build/pimc/handoff` |
-| `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below |
+| `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | utilization, keep-out (cells and met1 to met3 wires), pin edges, macro orientations, routing layers, spare share and reach, spare flops and chains |
 | `make scan-shift`, `make four-state` | the scan shift simulation through all 16 chains, and the four-state Icarus run of the netlist after reset; each has a `-bad` twin that must fail |
 | `make power-sources` | regenerates `signoff/pimc_power.toml`, the drop analysis's feed points at both ends of every met5 strap |
