@@ -33,7 +33,7 @@ r9     2026-12-23  detailed route,        ..        ..         ..               
 r10    2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
 r10    2026-12-23  clock tree             +0.219    0          +0.038                    1,239,279 (51.8%)
 r10    2026-12-23  global route           -0.149    -0.28      +0.049  0                 1,262,691 (52.2%)
-r10    2026-12-23  GDS, sign-off run      -0.199    -0.22      +0.006  0         0, ..   1,263,787 (52.2%)
+r10    2026-12-23  GDS, sign-off run      -0.199    -0.22      +0.006  0         0, 0    1,263,787 (52.2%)
 =====  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
@@ -41,7 +41,7 @@ Up to r7 the slack columns hold the flow constraints, which leave
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last row of r10 holds
 sign-off's figures on its own extraction, and its DRC column the router's
-markers and the kit's deck (".." where the deck had not ended).
+markers and the markers of the kit's deck.
 
 With ``test_mode`` held at 0, the worst setup slack at the slow corner was -5.688 ns in r3, -5.707 ns in r4 and -5.912 ns in r6;
 r5 was not measured so. From r7 on, the flow's timing report also holds

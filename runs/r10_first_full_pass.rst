@@ -8,7 +8,10 @@ repair), a second slew, capacitance and hold repair after the antenna
 diodes at global route, and the spare gaps filled 8 um short of the reach.
 The finished database was judged by ``signoff run signoff/pimc.toml -j 4
 -D layout=build/r10pre``, in both modes and at all three corners. Its
-verdict is SIGNOFF FAIL.
+verdict::
+
+    SIGNOFF FAIL pimc (not signed off): 20 passed; failed: gatesim, rtl, structure, antenna, ir, slack,
+    clocks, electrical, record; open: size; not applicable: frozen, rebuilt, levels, faults
 
 Stages
 ------
@@ -54,11 +57,11 @@ equiv                     PASS     with scan_en and test_mode at 0
 crossings                 PASS
 placement, grid, macros   PASS
 routing                   PASS     no router marker, open or short
-lvs                       PASS
+lvs                       PASS     SRAMs as black boxes
 corners, parasitics       PASS
 sdc, constrained          PASS
 exceptions                PASS
-power                     PASS
+power                     PASS     177.8 mW on the workload run (SRAMs at their stated power)
 size                      OPEN     144,530 cells against 111,000 (pending)
 structure                 FAIL     two constant outputs and four unread inputs unlisted
 antenna                   FAIL     10 nets, worst ratio 810.06 against 400 on met3
@@ -68,7 +71,8 @@ electrical                FAIL     934 pins over the 0.75 ns slew limit at ss, 1
 clocks                    FAIL     port skew 0.527 ns against 0.5, clock pin slew 254.61 ps at tt
 ir                        ERROR    feed points of an older die lay on no strap; rerun: PASS, 0.43%
 rtl                       FAIL     6,129 of 12,582 registers differ from the RTL over random cycles
-drc                       ..       the kit's deck had not ended after 100 minutes
+drc                       PASS     the kit's deck, 6,076 s into the run; density not checked
+record                    ERROR    no runs/signoff.csv recorded yet
 ========================  =======  ==================================================
 
 The tool's lines for the misses::

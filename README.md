@@ -51,8 +51,9 @@ Closed:
 * Placed timing: +1.512 ns functional setup slack at the slow corner (runs r9
   and r10).
 * Layout checks of sign-off on r10: placement, grid, macros, routing (no
-  router marker, open or short), LVS, equivalence with the synthesized
-  netlist, crossings, constraints and exceptions pass.
+  router marker, open or short), DRC with the kit's deck, LVS, power
+  (177.8 mW on the workload run), equivalence with the synthesized netlist,
+  crossings, constraints and exceptions pass.
 * Constraints for the `func` and `shift` modes, which pass the early sign-off
   on the placed database.
 
@@ -84,6 +85,8 @@ judges them:
   start states (the first AXI write after an `axi_rst_n` pulse is taken one
   `axi_clk` cycle early), and passes on the synthesized netlist. The cause
   is not found yet.
+* No `runs/signoff.csv` is recorded yet, so the sign-off check `record`
+  fails. The next whole run is to be made with `SIGNOFF_FLAGS=--record`.
 * The routed repair stage (`make eco`, `flow/lib/eco.tcl`) is not in the
   chain. On r10 its incremental global route stopped with GRT-0116, and
   with congestion allowed its detailed route stopped with DRT-1010, so the
