@@ -10,13 +10,15 @@ module pimc_kalman_booth #(
   input  logic signed [WIDTH_A-1:0]         a_pair,
   input  logic signed [WIDTH_B-1:0]         b,
   output logic        [WIDTH_A+WIDTH_B-1:0] sum,
-  output logic        [WIDTH_A+WIDTH_B-1:0] carry
+  output logic        [WIDTH_A+WIDTH_B-1:0] carry,
+  output logic        [WIDTH_A+WIDTH_B-1:0] offset
 );
 
   localparam int WIDTH = WIDTH_A + WIDTH_B;
   localparam int DIGITS = (WIDTH_B + 1) / 2;
   localparam int SETS = PAIR ? 2 : 1;
   localparam int ROWS = SETS * DIGITS + 1;
+  localparam bit TOP_ONE = !PAIR && (WIDTH_B % 2 == 0);
 
   logic [2*DIGITS:0]       b_code;
   logic [DIGITS-1:0]       one;
@@ -56,12 +58,17 @@ module pimc_kalman_booth #(
         assign rows[set*DIGITS] = WIDTH'({~term[WIDTH_A], term[WIDTH_A], term});
       end else begin : g_next
         assign low = (set > 0) ? 2'b00 : PAIR ? {neg[k-1], 1'b0} : {1'b0, neg[k-1]};
-        assign rows[set*DIGITS+k] = WIDTH'({1'b1, ~term[WIDTH_A], term[WIDTH_A-1:0], low}) << (2 * k - 2);
+        assign rows[set*DIGITS+k] = WIDTH'({!(TOP_ONE && k == DIGITS - 1), ~term[WIDTH_A], term[WIDTH_A-1:0], low}) << (2 * k - 2);
       end
     end
   end
 
   assign rows[ROWS-1] = WIDTH'(neg[DIGITS-1]) << (2 * DIGITS - 2 + (PAIR ? 1 : 0));
+
+  // Move the last row's sign constant out of the tree where it falls on the top bit
+  // With an even b width it does, and the tree's top sum bit is then a constant 1 for some operands.
+  // Synthesis removes a register that holds only a constant, so the constant is added after the register.
+  assign offset = TOP_ONE ? {1'b1, (WIDTH-1)'(0)} : '0;
 
   pimc_carry_save #(.COUNT(ROWS), .WIDTH(WIDTH)) u_tree (
     .rows  (rows),

@@ -17,6 +17,7 @@ module pimc_kalman_mult #(
 
   logic [WIDTH-1:0] sum;
   logic [WIDTH-1:0] carry;
+  logic [WIDTH-1:0] offset;
 
   pimc_kalman_booth #(.WIDTH_A(WIDTH_A), .WIDTH_B(WIDTH_B), .PAIR(PAIR)) u_booth (
     .clk    (clk),
@@ -24,12 +25,13 @@ module pimc_kalman_mult #(
     .a_pair (a_pair),
     .b      (b),
     .sum    (sum),
-    .carry  (carry)
+    .carry  (carry),
+    .offset (offset)
   );
 
-  // Add sum, carry and the addend
+  // Add sum, carry, the sign offset and the addend
   // The addend arrives one cycle after the operands.
   always_ff @(posedge clk)
-    product <= sum + carry + addend;
+    product <= sum + carry + offset + addend;
 
 endmodule

@@ -36,7 +36,7 @@ module pimc_rsqrt (
   logic [DEPTH-1:0][17:0] norm_pipe;
   logic [DEPTH-1:0][4:0]  shift_pipe;
   logic [DEPTH-1:0]       zero_pipe;
-  logic [2:0][16:0]       seed_pipe;
+  logic [2:0][15:0]       seed_pipe;
   logic [17:0]      seed_square;
   logic [3:0][16:0]       first_pipe;
   logic [37:0]      first_scaled;
@@ -45,6 +45,7 @@ module pimc_rsqrt (
   logic [37:0]      second_scaled;
   logic [36:0]      step_sum;
   logic [36:0]      step_carry;
+  logic [36:0]      step_offset;
   logic [36:0]      second_step;
   logic [16:0]      first_root;
   logic [18:0]      first_factor;
@@ -150,7 +151,7 @@ module pimc_rsqrt (
     norm_pipe[0] <= in_from_square ? square_norm : alpha_norm;
     shift_pipe[0] <= in_from_square ? square_shift : alpha_shift;
     zero_pipe[0] <= in_zero;
-    seed_pipe[0] <= seed_entry[34:18];
+    seed_pipe[0] <= seed_entry[33:18];
     seed_square <= seed_entry[17:0];
     for (int stage = 1; stage < DEPTH; stage++) begin
       norm_pipe[stage] <= norm_pipe[stage-1];
@@ -173,11 +174,12 @@ module pimc_rsqrt (
 
   assign first_factor = THREE_HALVES - 19'(first_scaled[37:18]);
 
+  // Every seed lies between 65,536 and 131,071, so its bit 16 is not carried down the pipeline.
   pimc_kalman_mult #(.WIDTH_A(19), .WIDTH_B(18)) u_first_step (
     .clk     (data_clk),
     .a       (signed'(first_factor)),
     .a_pair  ('0),
-    .b       (signed'({1'b0, seed_pipe[2]})),
+    .b       (signed'({2'b01, seed_pipe[2]})),
     .addend  ('0),
     .product (first_step)
   );
@@ -217,11 +219,12 @@ module pimc_rsqrt (
     .a_pair ('0),
     .b      (signed'({1'b0, first_pipe[3]})),
     .sum    (step_sum),
-    .carry  (step_carry)
+    .carry  (step_carry),
+    .offset (step_offset)
   );
 
   // Register the mantissa with the zero code
-  assign second_step = step_sum + step_carry;
+  assign second_step = step_sum + step_carry + step_offset;
 
   always_ff @(posedge data_clk)
     out_mant <= zero_pipe[DEPTH-2] ? 17'd131071 : second_step[33:17];

@@ -117,6 +117,13 @@ set core_x1 [expr {$core_x0 + $sites * $site_width}]
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set die_x1 [expr {round(($core_x1 + $core_margin) * 200) / 200.0}]
 set die_y1 [expr {round(($core_y1 + $core_margin) * 200) / 200.0}]
+
+# Keep the outline of the RTL freeze once it is set
+if {[info exists frozen_outline]} {
+    stage_log [format "the netlist alone would give a die of %.2f x %.2f um" $die_x1 $die_y1]
+    lassign $frozen_outline die_x1 die_y1 core_x0 core_y0 core_x1 core_y1
+}
+
 initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
 source $platform_dir/make_tracks.tcl
 stage_log [format "die %.2f x %.2f um, core (%.2f %.2f) to (%.2f %.2f)" $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1]

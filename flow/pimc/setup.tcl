@@ -30,6 +30,9 @@ set dont_use_cells {
 set core_utilization 0.46
 set aspect_ratio 1.4
 set core_margin 20.0
+# Outline frozen with the RTL at commit 33b9d40, which 46% gave on its netlist: die width and height,
+# and the core's corners. Later netlists keep it.
+set frozen_outline {2788.28 1992.00 20.24 21.76 2768.28 1972.00}
 set keepout_size 150.0
 set keepout_center {0.40 0.55}
 set keepout_halo 10.0
