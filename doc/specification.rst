@@ -543,5 +543,11 @@ die area            5,554,253.76 um2
 core                (20.24, 21.76) to (2,768.28, 1,972.00) um
 ==================  ===================================
 
-After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, given in its commit.
+The floorplan keeps this outline for every later netlist
+(``frozen_outline`` in ``flow/pimc/setup.tcl``). After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, given in
+its commit. One such change, at commit de4cb2c, takes two constants out of
+the Kalman engine's registers (the top sum bit of the Booth trees with an
+even multiplier width, and bit 16 of the reciprocal square root seed),
+because synthesis removes a flop that holds a constant 1 and the sign-off
+comparison with the RTL then failed on the registers after it.

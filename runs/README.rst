@@ -43,6 +43,12 @@ r11    2026-12-23  global route           -0.149    -0.28      +0.049  0        
 r11    2026-12-23  GDS, make signoff      -0.274    -0.30      +0.005  0         0, ..   1,263,567 (52.2%)
 r12a   2026-12-23  clock tree trial on    +0.322    0          +0.047                    1,236,611 (51.7%)
                    r11's placement
+r12    2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
+r12    2026-12-23  clock tree             +0.322    0          +0.047                    1,236,611 (51.7%)
+r12    2026-12-23  global route           +0.027    0          +0.050  0                 1,260,729 (52.2%)
+r12    2026-12-23  GDS, make signoff      +0.026    0          -0.039  0         0, 0    1,261,853 (52.2%)
+r13a   2026-12-23  clock tree trial on    +0.318    0          +0.050                    1,240,896 (51.8%)
+                   r12's placement
 =====  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
@@ -52,7 +58,7 @@ on, and global-route parasitics at global route. The last rows of r10 and r11
 hold sign-off's figures on its own extraction, and their DRC column the
 router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
-tt by 0.000345 ns on one endpoint.
+tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
 
 With ``test_mode`` held at 0, the worst setup slack at the slow corner was -5.688 ns in r3, -5.707 ns in r4 and -5.912 ns in r6;
 r5 was not measured so. From r7 on, the flow's timing report also holds
@@ -85,6 +91,9 @@ Records:
   route, with corner extraction, to no marker before its antenna round.
 * ``r11_make_signoff.rst``: one ``make signoff`` from a clean checkout, its
   sign-off verdict, and the GDS that a clean checkout streamed wrong.
+* ``r12_make_signoff.rst``: the next ``make signoff`` from a clean checkout,
+  with the stream corrected (DRC and LVS pass), the cause of the RTL
+  comparison's misses, and the port skew traced to one leaf.
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree
@@ -93,10 +102,18 @@ wire). It buffered 39 nets with 66 buffers. The worst register clock pin
 slew at ss on placement estimates fell from 0.379 ns (23 pins over
 0.25 ns) to 0.241 ns (none over), read by ``scripts/clock_pin_slew.tcl``
 on both databases, and functional setup after the tree rose from +0.219 to
-+0.322 ns. The clock tree stage now does this; sign-off's clock slew at tt
-has not been measured on it.
++0.322 ns. The clock tree stage now does this. In run r12, sign-off's
+clock pin slew at tt was 151.33 ps on 7 pins (253.86 ps on 37 in r11).
 
-``signoff.csv`` holds the figures of run r11, written by ``signoff run
+Trial r13a ran the clock tree stage alone on r12's placement at 4 threads
+with the tree builder placing repeaters itself every 400 um
+(``-distance_between_buffers``), to balance the leaves that the repeaters
+after the tree delay. The arrivals at the 292 port registers of ``clk`` on
+placement estimates spread from -0.605 to +0.261 ns about their mean
+(r12: -0.564 to +0.289 ns), and hold after the tree fell to -0.549 ns
+(r12: -0.281 ns), so the change was not kept.
+
+``signoff.csv`` holds the figures of run r12, written by ``signoff run
 --record`` in that make (generated; not edited by hand).
 
 Run r11a (commit b36adf8, 12 threads) synthesized without state machine

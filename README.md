@@ -10,29 +10,31 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of run r11 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
+![Routed block of run r12 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
 
 The block is not signed off. Revision A0 reaches GDS from a clean checkout
-in one `make signoff` (run r11, 236 minutes), and its whole sign-off run
-ends in SIGNOFF FAIL, with every miss listed below and in `signoff/pending`. The RTL is frozen at commit 33b9d40
-with a die of 2,788.28 x 1,992.00 um (5,554,253.76 um2).
+in one `make signoff` (run r12, 2 h 41 min, commit 1033065), and its whole
+sign-off run ends in SIGNOFF FAIL, with every miss listed below and in
+`signoff/pending`. Setup, DRC and LVS pass; hold misses by 0.039 ns at ff.
+The RTL is frozen at commit 33b9d40 with a die of 2,788.28 x 1,992.00 um
+(5,554,253.76 um2), which the floorplan keeps.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | -0.274 ns, 2 of 25,254 endpoints, TNS -0.30 ns (func); shift +3.506 ns | r11 sign-off, 1d8e39d |
-| hold at every corner | slack >= 0 | +0.005 ns at ff, +0.057 ns at ss, -0.000345 ns at tt on 1 endpoint, in func and shift | r11 sign-off, 1d8e39d |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.026 ns (func); shift +13.68 ns | r12 sign-off, 1033065 |
+| hold at every corner | slack >= 0 | -0.039 ns at ff on 3 endpoints, -0.008 ns at tt on 2, +0.141 ns at ss, in func and shift | r12 sign-off, 1033065 |
 | RX sample to residual | <= 10 cycles | 8 cycles | bench, all runs, 33b9d40 |
 | innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | bench, `workload`, 33b9d40 |
 | measurement updates per branch | >= 300,000 /s | 345,990 /s | bench, `workload`, 33b9d40 |
-| synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 149,814 (144,530 without buffers and ties) | r11 sign-off, 1d8e39d |
-| utilization at the floorplan | 46% | 46.0%, 52.2% after routing | r11, `check_floorplan.tcl` on the final database |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.09% (384 groups, 25,869 um2), farthest row point 91.6 um | r11, `check_floorplan.tcl` on the final database |
-| static IR drop per rail | <= 3% | 0.43% (7.75 mV), static, at the workload's power, fed at both ends of every met5 strap | r11 sign-off, 1d8e39d |
-| bench coverage | 90% of lines and branches | 99.94% of lines, 99.43% of branches | r11 sign-off, 1d8e39d |
-| scan shift through every chain | all 16 chains shift their own length | PASS: 12,654 flops, 823 or 824 per `clk` chain, 300 on `axi_clk` | r11, `make scan-shift` in `make signoff` |
-| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (48 s) | r11, `make four-state` in `make signoff` |
+| synthesized cells (8 weights) | 37,000 planned, 111,000 size bar | 149,814 (144,530 without buffers and ties) | r12 sign-off, 1033065 |
+| utilization at the floorplan | 46% | 46.0%, 52.2% after routing | r12, `check_floorplan.tcl` on the final database |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.09% (384 groups, 25,869 um2), farthest row point 91.6 um | r12, `check_floorplan.tcl` on the final database |
+| static IR drop per rail | <= 3% | 0.43% (7.76 mV), static, at the workload's power (178.2 mW), fed at both ends of every met5 strap | r12 sign-off, 1033065 |
+| bench coverage | 90% of lines and branches | 99.94% of lines, 99.43% of branches | r12 sign-off, 1033065 |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,654 flops, 823 or 824 per `clk` chain, 300 on `axi_clk` | r12, `make scan-shift` in `make signoff` |
+| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (35 s) | r12, `make four-state` in `make signoff` |
 
 Figures for the bench come from `signoff run signoff/pimc.toml --only bench`
 on the committed RTL. Flow figures come from the runs in
@@ -43,35 +45,31 @@ on the committed RTL. Flow figures come from the runs in
 Closed:
 
 * The RTL of every unit at full size, with `NUM_WEIGHTS` = 8, frozen at
-  commit 33b9d40 (see the specification's RTL freeze section).
+  commit 33b9d40 (see the specification's RTL freeze section), with one
+  change since for the comparison with the netlist (commit de4cb2c).
 * The reference model (`make model`), bit-exact with the RTL on seven
   replayed cases.
 * The testbench: 11 runs pass, the mutant check passes, and coverage is
-  99.94% of lines and 99.43% of branches (run r11).
+  99.94% of lines and 99.43% of branches (run r12).
 * Placed timing: +1.512 ns functional setup slack at the slow corner (runs r9
-  and r10).
-* One `make signoff` from a clean checkout (run r11,
-  `runs/r11_make_signoff.rst`) builds every stage to GDS, runs the whole
+  to r12).
+* One `make signoff` from a clean checkout (run r12,
+  `runs/r12_make_signoff.rst`) builds every stage to GDS, runs the whole
   sign-off with `--record` (`runs/signoff.csv`) and the project's own
   checks. Sign-off passes design, bench, coverage, mutants, gatesim (every
   run on both netlists from four start states), equivalence, structure,
   crossings, placement, grid, macros, routing (no router marker, open or
-  short), parasitics, corners, power (177.8 mW on the workload run), IR
-  drop, constraints and exceptions. The floorplan check, the scan shift
-  and the four-state run pass on its final database, and each bad twin
-  fails.
-* DRC with the kit's deck and LVS passed on r10's GDS.
+  short), parasitics, corners, power (178.2 mW on the workload run), IR
+  drop, DRC with the kit's deck (density not checked), LVS, constraints
+  and exceptions, and functional setup at every corner (+0.026 ns at ss).
+  The floorplan check, the scan shift and the four-state run pass on its
+  final database, and each bad twin fails.
 * Constraints for the `func` and `shift` modes, which pass the early sign-off
   on the placed database.
-* Gate-level simulation of r10's final netlist passes every bench run from
-  every start state (`signoff run signoff/pimc.toml --only gatesim
-  -D layout=build/r10pre`, bench of commit b36adf8). The `resets` run had
-  failed there from three of four start states: its random-start rounds
-  drove `scan_en` at random until the release, so the synchronizer flops,
-  which shift scan data while `scan_en` is high, left reset holding chain
-  data. The bench now holds both resets for their minimum length in
-  functional mode before the release, as the specification's Resets section
-  requires.
+* Gate-level simulation of the final netlist passes every bench run from
+  every start state. The bench holds both resets for their minimum length
+  in functional mode before the release, as the specification's Resets
+  section requires.
 
 Open, with the figures in `signoff/pending` where the sign-off command
 judges them:
@@ -82,41 +80,29 @@ judges them:
   a two-stage Booth array mapped for delay at the slow corner. Mapping onto
   the kit's full adders gave 132,257 cells on an earlier netlist but missed
   the clock by 7 ns before placement. `NUM_WEIGHTS` moves the count by
-  little (163,495 cells at 6, 170,763 at 10, on the first netlist).
-* Sign-off of r11. Functional setup at ss misses by 0.274 ns on two
-  endpoints of the Kalman scale unit (-0.199 ns in r10), and hold at tt by
-  0.000345 ns on one window register. 819 pins exceed the 0.75 ns slew
-  limit at ss on sign-off's maximum-RC extraction, which the flow's repairs
-  on global-route estimates did not foresee, and one SRAM data output
-  carries 28.31 fF against 27.56 fF. Seven nets break an antenna ratio
-  (worst 492.82 against 400 on met3). Port skew reaches 0.533 ns against
-  0.5 ns on 9 of 292 port registers, and clock pin slew at tt reaches
-  253.86 ps against 150 ps on 37 pins of the gated branch `u_mac.out_clk`,
-  whose leaf net spans about 1 mm.
-* DRC and LVS of r11 failed on its GDS, which placed the six SRAMs
-  elsewhere than the database: in a clean checkout the stream had found no
-  SRAM LEF (a wildcard that make expanded before the views existed). The
-  Makefile now names the views, and `flow/lib/gds.py` stops on a macro
-  without a LEF. On r11's GDS streamed again with the views, LVS passes
-  (`signoff run signoff/pimc.toml --only drc,lvs -j 12
-  -D layout=build/r11gds`, 11 of 11 items); the kit's DRC deck on it was
-  still running when this was landed, so DRC stays open.
+  little (163,495 cells at 6, 170,763 at 10, on the first netlist). The
+  present RTL (commit de4cb2c) synthesizes to 149,749 cells.
+* Sign-off of r12. Hold misses by 0.039 ns at ff on 3 endpoints and by
+  0.008 ns at tt on 2, all into the scan input of
+  `u_kalman.u_scale.u_vector_i.product[20]` from `u_kalman.port_addr[11]`.
+  922 pins exceed the 0.75 ns slew limit at ss on sign-off's maximum-RC
+  extraction, which the flow's repairs on global-route estimates did not
+  foresee. Three nets break an antenna ratio (worst 874.92 against 400 on
+  met3, a spare flop's scan net). Port skew reaches 0.580 ns against
+  0.5 ns on 2 of 292 port registers: the functional constraints time the
+  scan ports, and the last flop of chain 9 sits on a leaf that two
+  repeaters after the tree delay. Clock pin slew at tt reaches 151.33 ps
+  against 150 ps on 7 pins.
 * The final netlist's comparison with the RTL fails on 42 of 12,676
-  registers (run r11): 7 top product bits of `u_kalman.u_rotate` differ,
-  and 35 Booth rows of `u_kalman.u_rsqrt.u_first_step` are unmatched, with
-  36 registers of `u_rsqrt` unpaired. Outputs and macro inputs now match
-  (r10: 6,129 registers, `res_valid` and `web0`). Synthesis without state
-  machine recoding was tried (run r11a) and missed setup by 2.05 ns, so the
-  recoding stays. The equivalence of the final and synthesized netlists
-  holds.
+  registers in r12. Synthesis removes flops that hold a constant 1 (seven
+  Booth top sum bits, the reciprocal square root seed's bit 16), and the
+  comparison then finds the registers after them different or unmatched.
+  Commit de4cb2c moves both constants out of the registers. On its
+  synthesized netlist the comparison passes every register, but no layout
+  of it has been built yet.
 * The routed repair stage (`make eco`, `flow/lib/eco.tcl`) is not in the
-  chain, so the final database is finished from the detailed route. On
-  r10's detailed route it now extracts each corner with the kit's rules
-  (hold +0.006 ns at ff, as sign-off reads it), repairs 1,005 slew and 6
-  capacitance misses, brings functional setup from -0.015 to +0.128 ns,
-  adds 17 hold buffers and routes the 3,165 rewired nets to no marker; its
-  first antenna round (49 nets) then stopped with DRT-0352. The change for
-  that stop has not run yet (`runs/r10_routed_repair.rst`).
+  chain of run r12, so its final database is finished from the detailed
+  route (`runs/r10_routed_repair.rst` for its first test).
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
