@@ -24,7 +24,7 @@ define run_stage
 		-log $(FLOW_BUILD)/logs/$(2).log $(1) | { grep --line-buffered -E '^\[flow\]|ERROR|^Error' || true; }
 endef
 
-.PHONY: floorplan place cts grt route eco final gds FORCE
+.PHONY: floorplan place cts grt route eco antenna final gds FORCE
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -32,6 +32,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
+antenna: $(FLOW_BUILD)/5_4_antenna.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -47,11 +48,14 @@ STAGE_INPUTS_5_1_grt := $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS)
 	flow/$(FLOW_BLOCK)/route.tcl
 STAGE_INPUTS_5_2_route := $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SETUP) flow/lib/detail_route.tcl flow/$(FLOW_BLOCK)/route.tcl
 STAGE_INPUTS_5_3_eco := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/eco.tcl \
+	flow/lib/port_clocks.tcl flow/lib/clock_balance.tcl flow/$(FLOW_BLOCK)/clock.tcl \
+	flow/$(FLOW_BLOCK)/route.tcl flow/$(FLOW_BLOCK)/eco.tcl
+STAGE_INPUTS_5_4_antenna := $(FLOW_BUILD)/5_3_eco.odb $(FLOW_SETUP) flow/lib/eco_antenna.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl flow/$(FLOW_BLOCK)/eco.tcl
 STAGE_INPUTS_6_final := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl
 
-FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_antenna 6_final
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_BUILD)/stamps/$(stage).inputs: $(STAGE_INPUTS_$(stage))))
 
 # Rewrite a stage's stamp only when the checksums of its inputs change
@@ -81,11 +85,14 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/5_1_grt.inputs
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/5_2_route.inputs
 	$(call run_stage,flow/lib/detail_route.tcl,5_2_route)
 
-# Repair on the extracted wires, and route again only the nets that the repair touched.
-# It is not yet in the chain to the final database: on r10's detailed route it repaired and routed
-# to no marker, and its first antenna round stopped with DRT-0352 (runs/README.rst, r10 eco).
+# Repair on the extracted wires, route again only the nets that the repair touched, then repair antennas.
+# Neither stage is in the chain to the final database yet: on r12's route they closed hold and antennas, but
+# the buffers that the slew repair added drove long wires unrepaired (runs/r12_routed_repair.rst).
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/5_3_eco.inputs
 	$(call run_stage,flow/lib/eco.tcl,5_3_eco)
+
+$(FLOW_BUILD)/5_4_antenna.odb: $(FLOW_BUILD)/stamps/5_4_antenna.inputs
+	$(call run_stage,flow/lib/eco_antenna.tcl,5_4_antenna)
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/stamps/6_final.inputs
 	$(call run_stage,flow/lib/finish.tcl,6_final)

@@ -30,6 +30,32 @@ proc output_net {inst} {
     return ""
 }
 
+# The clock gate or the port above a clock net, through repeaters only
+proc clock_branch_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![is_clock_repeater $inst]} {
+            return [$inst getName]
+        }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq ""} {
+            return ""
+        }
+    }
+}
+
 # Walk one clock tree from its port. For every net, record its parent net, the group of each register below it
 # (the nearest clock gate above the register, else the port) and the latencies of those registers.
 proc walk_clock_tree {port latencies} {

@@ -13,32 +13,13 @@ proc name_matches_any {patterns name} {
     return 0
 }
 
-# Port that drives a clock net through buffers only; empty behind a clock gate
+# Port that drives a clock net through repeaters only; empty behind a clock gate
 proc ungated_source {net} {
-    while {1} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {![string match *clkbuf* [[$inst getMaster] getName]] && ![string match *clkinv* [[$inst getMaster] getName]]
-            && ![string match *__buf_* [[$inst getMaster] getName]]} {
-            return ""
-        }
-        set input ""
-        foreach inst_term [$inst getITerms] {
-            if {[$inst_term isInputSignal]} {
-                set input [$inst_term getNet]
-            }
-        }
-        if {$input eq "" || $input eq "NULL"} {
-            return ""
-        }
-        set net $input
+    set root [clock_branch_root $net]
+    if {$root eq "" || [[block] findBTerm $root] eq "NULL"} {
+        return ""
     }
+    return $root
 }
 
 # Centre of a port's pin in microns

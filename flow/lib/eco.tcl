@@ -1,14 +1,16 @@
 # Routed repair stage
-#
-# Repairs slew, capacitance, functional setup and hold on the extracted wires of the detailed route,
-# legalizes only the new and resized cells, takes the wires off every net whose connections changed,
-# and routes those nets again, with the antenna repair after it.
 
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_balance.tcl
+source flow/lib/port_clocks.tcl
+source flow/$block_name/clock.tcl
 source flow/$block_name/route.tcl
 source flow/$block_name/eco.tcl
 set stage_start [clock seconds]
+
+# Time hold at every sign-off corner, the typical one too
+set corners [dict keys $eco_extraction_rules]
 set ::clock_tree_built 1
 set routed_odb $build_dir/5_2_route.odb
 open_stage $routed_odb
@@ -91,9 +93,13 @@ proc touched_nets {before after} {
 }
 
 proc report_corners {label} {
-    global setup_corner hold_corner
-    stage_log "$label: setup [format %.3f [sta::worst_slack -scene $setup_corner -max]] ns,\
- hold [format %.3f [sta::worst_slack -scene $hold_corner -min]] ns"
+    global corners
+    set figures {}
+    foreach corner $corners {
+        lappend figures "$corner setup [format %.3f [sta::worst_slack -scene $corner -max]],\
+ hold [format %.3f [sta::worst_slack -scene $corner -min]]"
+    }
+    stage_log "$label (ns): [join $figures {; }]"
 }
 
 extract_corners $routed_odb $build_dir/5_3_eco_extraction
@@ -106,11 +112,14 @@ set before [connections]
 repair_antennas -iterations 1 -ratio_margin $antenna_ratio_margin
 global_route -start_incremental
 
-# Repair slew, capacitance, functional setup and then hold on the extracted wires
+# Repair slew and capacitance, bring the port register clocks near their mean, then repair functional
+# setup and hold on the extracted wires
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 foreach port $functional_low_ports {
     set_case_analysis 0 [get_ports $port]
 }
+balance_port_clocks $clock_ports $setup_corner $eco_port_clock_window $clock_delay_buffer \
+    $clock_balance_stage_delay $eco_port_clock_reach
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes
 read_constraints
 set_propagated_clock [all_clocks]
@@ -152,22 +161,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
 stage_log "routing done after [expr {[clock seconds] - $stage_start}] s"
 
-# Keep the repaired and routed database, whatever the antenna rounds below make of it
-check_antennas -report_file $build_dir/reports/5_3_eco_routed_antenna.rpt
-write_db $build_dir/5_3_eco_routed.odb
-
-# Rerouted nets can break an antenna rule again: repair and route once more, a set number of times.
-# On r10 the diodes' own incremental route left the guides congested, and detailed routing then refused
-# them (DRT-0352), so each round's guides are ended with congestion allowed, as above.
-for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas]} {incr round} {
-    global_route -start_incremental
-    repair_antennas -iterations 1 -ratio_margin $antenna_ratio_margin
-    connect_supplies
-    global_route -end_incremental -allow_congestion
-    detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
-    stage_log "antenna round $round done after [expr {[clock seconds] - $stage_start}] s"
-}
 check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
-
 save_stage 5_3_eco
 stage_log "routed repair stage took [expr {[clock seconds] - $stage_start}] s"
