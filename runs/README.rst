@@ -47,6 +47,10 @@ r12    2026-12-23  placement              +1.512    0          +0.125           
 r12    2026-12-23  clock tree             +0.322    0          +0.047                    1,236,611 (51.7%)
 r12    2026-12-23  global route           +0.027    0          +0.050  0                 1,260,729 (52.2%)
 r12    2026-12-23  GDS, make signoff      +0.026    0          -0.039  0         0, 0    1,261,853 (52.2%)
+r12e   2026-12-23  routed repair and      -0.498    -3.32      +0.021  0         0, 0    1,266,342 (52.3%)
+                   antenna stages on
+                   r12's route, GDS,
+                   sign-off
 r13a   2026-12-23  clock tree trial on    +0.318    0          +0.050                    1,240,896 (51.8%)
                    r12's placement
 =====  ==========  =====================  ========  =========  ======  ========  =====  ==================
@@ -54,9 +58,9 @@ r13a   2026-12-23  clock tree trial on    +0.318    0          +0.050           
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
-on, and global-route parasitics at global route. The last rows of r10 and r11
-hold sign-off's figures on its own extraction, and their DRC column the
-router's markers and the markers of the kit's deck; r11's deck ran on a
+on, and global-route parasitics at global route. The last rows of r10, r11,
+r12 and r12e hold sign-off's figures on its own extraction, and their
+DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
 
@@ -94,6 +98,10 @@ Records:
 * ``r12_make_signoff.rst``: the next ``make signoff`` from a clean checkout,
   with the stream corrected (DRC and LVS pass), the cause of the RTL
   comparison's misses, and the port skew traced to one leaf.
+* ``r12_routed_repair.rst``: the routed repair stage, now timing tt, and the
+  new antenna stage on r12's route, signed off: hold and antennas close, but
+  the buffers that the repair adds are sized on nets without parasitics;
+  and the port register clock step tried on its own.
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree

@@ -100,9 +100,15 @@ judges them:
   Commit de4cb2c moves both constants out of the registers. On its
   synthesized netlist the comparison passes every register, but no layout
   of it has been built yet.
-* The routed repair stage (`make eco`, `flow/lib/eco.tcl`) is not in the
-  chain of run r12, so its final database is finished from the detailed
-  route (`runs/r10_routed_repair.rst` for its first test).
+* The routed repair stage (`make eco`) and the antenna stage after it
+  (`make antenna`) are not in the chain, so the final database is finished
+  from the detailed route. On r12's route (run r12e,
+  `runs/r12_routed_repair.rst`) they closed hold at every corner and left
+  no antenna net, but the buffers that the slew repair added were sized on
+  nets that the extraction had not seen, and some drive 0.3 to 1 mm of
+  wire as `clkbuf_1`: 904 pins over the slew limit (worst 7.59 ns) and
+  setup at ss -0.498 ns. The port register clock balancing in the stage
+  has run only on its own.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
@@ -155,7 +161,7 @@ Other targets:
 | `make bench` | the testbench through `signoff` |
 | `make synth` | `build/pimc/1_synth.v` and its cell count per unit |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds` |
-| `make eco` | the routed repair stage on the detailed route (not yet in the chain) |
+| `make eco`, `make antenna` | the routed repair stage on the detailed route (corner extraction, port register clocks, slew, setup and hold repair, reroute of the touched nets) and the antenna repair after it; not yet in the chain to the final database |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC in `build/pimc/handoff` |
 | `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | utilization, keep-out (cells and met1 to met3 wires), pin edges, macro orientations, routing layers, spare share and reach, spare flops and chains |
