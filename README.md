@@ -106,9 +106,10 @@ judges them:
   `runs/r12_routed_repair.rst`) they closed hold at every corner and left
   no antenna net, but the buffers that the slew repair added were sized on
   nets that the extraction had not seen, and some drive 0.3 to 1 mm of
-  wire as `clkbuf_1`: 904 pins over the slew limit (worst 7.59 ns) and
-  setup at ss -0.498 ns. The port register clock balancing in the stage
-  has run only on its own.
+  wire as `clkbuf_1` or `clkbuf_2`: 904 pins over the slew limit (worst
+  7.59 ns). Setup at ss fell to -0.498 ns there, on a path whose cause was
+  not traced. The port register clock balancing in the stage has run only
+  on its own.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
