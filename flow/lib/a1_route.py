@@ -122,16 +122,41 @@ def pin_under(x, y):
     return found
 
 
-# Keep each of A0's mcons on the changed nets where it is, on the net that its pin now belongs to
-# Its met1 pad stands in for the pin, so that the router reaches the pin through A0's mcon and li1 keeps
-# every pad that A0 drew. Only pins that A0 left open get new mcons, each inside its pin.
+# Keep an A0 mcon only where its li1 square stands outside its pin
+# Removing such an mcon would change the li1 mask, so its met1 pad stands in for the pin and the router must
+# reach the pin through it. Every other A0 mcon of a changed net is dropped, and the router places new ones
+# inside the pins. Kept pads of different nets closer than the met1 spacing are reported, because no route
+# can separate them.
 kept = []
-met1 = tech.getDB().getTech().findLayer("met1")
-
-
 lost = []
-# Pins with more than one mcon in A0 were taken off their net at the first
+met1 = tech.getDB().getTech().findLayer("met1")
+met1_spacing = met1.getSpacing()
 taken = {}
+
+
+def uncovered(box, rects):
+    pieces = [box]
+    for x0, y0, x1, y1 in rects:
+        left = []
+        for a0, b0, a1, b1 in pieces:
+            if a1 <= x0 or a0 >= x1 or b1 <= y0 or b0 >= y1:
+                left.append((a0, b0, a1, b1))
+                continue
+            if a0 < x0:
+                left.append((a0, b0, x0, b1))
+            if a1 > x1:
+                left.append((x1, b0, a1, b1))
+            if b0 < y0:
+                left.append((max(a0, x0), b0, min(a1, x1), y0))
+            if b1 > y1:
+                left.append((max(a0, x0), y1, min(a1, x1), b1))
+        pieces = left
+    return pieces
+
+
+def via_boxes(via, layer, x, y):
+    return [(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+            for box in via.getBoxes() if box.getTechLayer().getName() == layer]
 
 
 def keep_mcon(x, y, via):
@@ -144,24 +169,41 @@ def keep_mcon(x, y, via):
     net = iterm.getNet() or taken.get(iterm.getId())
     if net.getName() not in changed:
         sys.exit(f"[flow] ERROR A0's mcon at ({x}, {y}) is on held net {net.getName()}")
-    pads = [box for box in via.getBoxes() if box.getTechLayer() == met1]
+    pin_rects = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                 for layer, rect in iterm.getGeometries() if layer.getName() == "li1"]
+    if not any(uncovered(square, pin_rects) for square in via_boxes(via, "li1", x, y)):
+        return
     term = odb.dbBTerm.create(net, f"a1_mcon_{len(kept)}")
     term.setSigType("SIGNAL")
     term.setIoType("INOUT")
     pin = odb.dbBPin.create(term)
-    for pad in pads:
-        odb.dbBox.create(pin, met1, x + pad.xMin(), y + pad.yMin(), x + pad.xMax(), y + pad.yMax())
+    for pad in via_boxes(via, "met1", x, y):
+        odb.dbBox.create(pin, met1, *pad)
     pin.setPlacementStatus("FIRM")
     if iterm.getNet() is not None:
         taken[iterm.getId()] = net
         iterm.disconnect()
-    kept.append((net.getName(), x, y, via.getName()))
+    kept.append((net.getName(), x, y, via.getName(), via_boxes(via, "met1", x, y)))
 
 
 unique = {(x, y, via.getName()): via for x, y, via in a0_mcons}
 for (x, y, _), via in unique.items():
     keep_mcon(x, y, via)
-log(f"kept {len(kept)} of A0's mcons on the changed nets, {len(lost)} not kept")
+log(f"kept {len(kept)} of {len(unique)} A0 mcons on the changed nets, those whose li1 stands outside the pin; "
+    f"{len(lost)} on no single pin")
+
+# Report kept pads of different nets that stand too close
+for index, (name, x, y, _, pads) in enumerate(kept):
+    for other, other_x, other_y, _, other_pads in kept[index + 1:]:
+        if other == name:
+            continue
+        for a in pads:
+            for b in other_pads:
+                gap_x = max(b[0] - a[2], a[0] - b[2], 0)
+                gap_y = max(b[1] - a[3], a[1] - b[3], 0)
+                if max(gap_x, gap_y) < met1_spacing:
+                    log(f"WARNING kept pads of {name} at ({x}, {y}) and {other} at ({other_x}, {other_y}) "
+                        f"stand {max(gap_x, gap_y)} apart")
 
 # Route the changed nets on met1 to met4 around the held wiring
 # Every new mcon must lie inside its pin, because li1 stays as A0 drew it.
@@ -205,6 +247,6 @@ if own and freed:
 with open(f"{build_dir}/a1_routed_nets.txt", "w") as names:
     names.write("".join(f"{name}\n" for name in sorted(changed)))
 with open(f"{build_dir}/a1_kept_vias.txt", "w") as vias:
-    vias.write("".join(f"{name} {x} {y} {via}\n" for name, x, y, via in kept))
+    vias.write("".join(f"{name} {x} {y} {via}\n" for name, x, y, via, _ in kept))
 design.evalTclString(f"write_def {routed_def}")
 log(f"wrote {routed_def}, {len(changed)} nets routed, {len(kept)} of A0's mcons kept")
