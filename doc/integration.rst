@@ -432,12 +432,15 @@ to the function, each from spare gates that A0 already holds:
        own sample would commit. ``UPDATES0`` and ``UPDATES1`` count only
        committed updates.
      - ``eco/a1a_gain_step.patch``
-     - 2 (one ``a21oi`` per branch)
+     - 15 (a ``mux2i``, a ``nand2`` and an inverter at the residual flag's
+       register, and six inverters that repeat each branch's flag from the
+       RX side)
    * - \(b)
      - Residuals saturate at -32,767 and +32,767, so 0x8000 never appears on
        ``res_i0`` to ``res_q1``.
      - ``eco/a1b_saturate.patch``
-     - 28 (7 per output)
+     - 28 (7 per output: four ``nor4``, an ``and4``, an ``a21oi`` and an
+       inverter)
 
 Everything else stays as in A0: the outline, the macros, the pins and their
 layers, the power grid, the keep-out, the register map and the port budgets.

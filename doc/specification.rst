@@ -640,8 +640,9 @@ runs in ``design.json``:
 =============================  ======  ==================================================
 patch                          change  RTL
 =============================  ======  ==================================================
-``eco/a1a_gain_step.patch``    (a)     ``commit_ok`` of each branch in ``pimc_kalman``
-                                       masked with that branch's ``gain_step``
+``eco/a1a_gain_step.patch``    (a)     ``res_cancelled`` in ``pimc_mac`` cleared when the
+                                       sample's flag for the running update's branch
+                                       is set
 ``eco/a1b_saturate.patch``     (b)     bit 0 of each residual output set in ``pimc``
                                        when its register holds 0x8000
 =============================  ======  ==================================================
@@ -661,15 +662,26 @@ pin, unless its remaining met1 still crosses that pin, and every other net
 that changed is routed again (``flow/lib/a1_prune.py``). The routing step
 (``flow/lib/a1_route.py``) reads that DEF in a session of its own, holds
 every other net as fixed special wiring so that the router can neither rip
-nor move it, and routes the changed nets on met1 to met4. Each mcon that
-A0 put on a pin of a changed net stays where A0 drew it, on the net that
-the pin now belongs to. The router reaches it on its met1 pad, and only the
-spare outputs, which A0 left open, get new mcons, each inside its pin. A
-marker beside a held net frees that net (never a clock net) for one more
-round. The splice step (``flow/lib/a1_splice.py``) puts the new routes and
-the kept mcons into the connected DEF, and the last step
-(``flow/lib/a1_finish.tcl``) reads it back and writes the A1 database, DEF,
-netlists, SDC, LEF and SPEF.
+nor move it, and routes the changed nets on met1 to met4, with every new
+mcon inside its pin. An A0 mcon of a changed net whose li1 square stands
+outside its pin stays where A0 drew it, because removing it would change
+li1. The router reaches it on its met1 pad. A marker that the router
+leaves on a changed net frees the held nets beside it (never a clock net)
+and keeps the A0 mcons within 1 um of it for the next round, which runs in
+a fresh session. Markers left after the fourth round stop the stage. The
+splice step (``flow/lib/a1_splice.py``) puts the new routes and the kept
+mcons into the connected DEF, and the last step (``flow/lib/a1_finish.tcl``)
+reads it back and writes the A1 database, DEF, netlists, SDC, LEF and SPEF.
+
+Change (a) masks the input of the ``res_cancelled`` register, which sits in
+the engine's part of the die, with the flags one stage ahead of it
+(``diff_gain``), whose registers sit by the RX pins about 850 um away. Each
+flag reaches the mask through an even number of spare inverters, at least
+one every 150 um, because a size-1 spare can't drive that distance within
+the slew limit. The path has a full cycle, whereas the A0 commit gate,
+where the flag could also be applied, leaves too little of the cycle for
+the flag to cross the die. Change (b) uses seven gates per output beside the
+residual registers.
 
 The reference model takes the changes as an option (``changes="ab"`` in
 ``pimc_model.Pimc``, ``--changes ab`` on its command line), and A0 remains

@@ -1,4 +1,4 @@
-Revision A1, change (a): a gain-step flag stops the commit of its branch's update
+Revision A1, change (a): a gain-step flag on the running update's branch stops its commit
 
 diff --git a/design.json b/design.json
 index c0bdb5a..0309447 100644
@@ -22,24 +22,83 @@ index c0bdb5a..0309447 100644
        "+test=limits"
      ]
    },
+diff --git a/rtl/pimc.sv b/rtl/pimc.sv
+index 8a1b8aa..8a99ab3 100644
+--- a/rtl/pimc.sv
++++ b/rtl/pimc.sv
+@@ -96,6 +96,7 @@ module pimc #(
+   logic [31:0]                 update_latency;
+   logic                        rsqrt_zero;
+   logic                        init_busy;
++  logic                        update_branch;
+   logic [2:0]                  status_flags;
+   logic [15:0]                 spacing;
+   logic [31:0]                 rx_count;
+@@ -173,6 +174,7 @@ module pimc #(
+     .rx_accept     (rx_accept),
+     .rx_overrun    (rx_overrun),
+     .rx_cancelled  (rx_cancelled),
++    .update_branch (update_branch),
+     .basis         (basis),
+     .weights       (weights),
+     .est_start     (est_start),
+@@ -223,7 +225,8 @@ module pimc #(
+     .gain_steps1    (gain_steps1),
+     .update_latency (update_latency),
+     .rsqrt_zero     (rsqrt_zero),
+-    .init_busy      (init_busy)
++    .init_busy      (init_busy),
++    .update_branch  (update_branch)
+   );
+ 
+   // Core status
 diff --git a/rtl/pimc_kalman.sv b/rtl/pimc_kalman.sv
-index f7ca33f..122aa50 100644
+index f7ca33f..9634178 100644
 --- a/rtl/pimc_kalman.sv
 +++ b/rtl/pimc_kalman.sv
-@@ -214,8 +214,9 @@ module pimc_kalman #(
+@@ -30,7 +30,8 @@ module pimc_kalman #(
+   output logic [31:0]                 gain_steps1,
+   output logic [31:0]                 update_latency,
+   output logic                        rsqrt_zero,
+-  output logic                        init_busy
++  output logic                        init_busy,
++  output logic                        update_branch
+ );
+ 
+   localparam int N = NUM_WEIGHTS;
+@@ -212,6 +213,7 @@ module pimc_kalman #(
+   assign running_noise = busy && job == JOB_NOISE;
+   assign running_init = busy && job == JOB_INIT;
    assign current_bank = bank[branch];
++  assign update_branch = branch;
  
    // Commit gate per branch
--  assign commit_ok[0] = adapt_en[0] & res_cancelled;
--  assign commit_ok[1] = adapt_en[1] & res_cancelled;
-+  // A gain-step flag on the update's own sample stops the commit, so the update is cancelled there.
-+  assign commit_ok[0] = adapt_en[0] & res_cancelled & ~gain_step[0];
-+  assign commit_ok[1] = adapt_en[1] & res_cancelled & ~gain_step[1];
+   assign commit_ok[0] = adapt_en[0] & res_cancelled;
+diff --git a/rtl/pimc_mac.sv b/rtl/pimc_mac.sv
+index 55a7ae4..abd33d6 100644
+--- a/rtl/pimc_mac.sv
++++ b/rtl/pimc_mac.sv
+@@ -16,6 +16,7 @@ module pimc_mac #(
+   output logic                        rx_accept,
+   output logic                        rx_overrun,
+   input  logic                        rx_cancelled,
++  input  logic                        update_branch,
+   input  logic [NUM_WEIGHTS*32-1:0]   basis,
+   input  logic [2*NUM_WEIGHTS*28-1:0] weights,
+   output logic                        est_start,
+@@ -454,7 +455,9 @@ module pimc_mac #(
+     innov_i1 <= saturate18(diff_i1);
+     innov_q1 <= saturate18(diff_q1);
+     gain_step <= diff_gain;
+-    res_cancelled <= diff_cancelled;
++    // A gain-step flag on the running update's branch clears the flag that lets the update commit, so the
++    // update is cancelled at its own residual.
++    res_cancelled <= diff_cancelled & ~diff_gain[update_branch];
+     res_tag <= diff_tag;
+   end
  
-   // Decide the update at its own residual
-   assign match = running_update && !matched && res_strobe && res_tag == update_tag;
 diff --git a/tb/pimc_tb.sv b/tb/pimc_tb.sv
-index 99d502f..7f6e52d 100644
+index a290a03..4a98309 100644
 --- a/tb/pimc_tb.sv
 +++ b/tb/pimc_tb.sv
 @@ -141,6 +141,7 @@ module pimc_tb;
@@ -50,7 +109,7 @@ index 99d502f..7f6e52d 100644
    real period_ns = 12.70;
    real drive_ns = 1.0;
    int seed = 1;
-@@ -2900,6 +2901,32 @@ module pimc_tb;
+@@ -2926,6 +2927,32 @@ module pimc_tb;
      $finish;
    endtask
  
@@ -83,7 +142,7 @@ index 99d502f..7f6e52d 100644
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -2965,6 +2992,12 @@ module pimc_tb;
+@@ -2991,6 +3018,12 @@ module pimc_tb;
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
  

@@ -5,6 +5,7 @@ A1_CHANGES ?= a b
 A1_START ?= $(FLOW_BUILD)/6_final.odb
 A1_THREADS ?= 3
 A1_LIMIT ?= 30
+A1_ROUTE_ROUNDS ?= 4
 A1_ENV = FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(A1_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC="$(FLOW_SDC)" \
 	A1_START=$(A1_START) A1_CHANGES="$(A1_CHANGES)"
 A1_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -18,7 +19,7 @@ $(A1_BUILD)/stamps/a1_eco.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(A1_START) $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/a1_eco.tcl flow/lib/a1_prune.py flow/lib/a1_route.py \
 		flow/lib/a1_splice.py flow/lib/a1_finish.tcl flow/lib/scan.tcl \
-		flow/$(FLOW_BLOCK)/a1.tcl flow/$(FLOW_BLOCK)/route.tcl; echo "A1_CHANGES=$(A1_CHANGES)"; } > $@.new
+		flow/$(FLOW_BLOCK)/a1.tcl flow/$(FLOW_BLOCK)/route.tcl; echo "A1_CHANGES=$(A1_CHANGES) A1_ROUTE_ROUNDS=$(A1_ROUTE_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Connect the spares on A0's database, route the changed nets with every other wire held, splice them into
@@ -31,11 +32,12 @@ $(A1_BUILD)/6_final.odb $(A1_BUILD)/6_final.def $(A1_BUILD)/6_final.v &: $(A1_BU
 	set -o pipefail; $(PYTHON) flow/lib/a1_prune.py $(A1_BUILD)/a1_connected.def $(A1_BUILD)/a1_departed.txt \
 		$(A1_BUILD)/a1_pruned.def $(A1_BUILD)/a1_reroute.txt $(A1_BUILD)/a1_cut_vias.txt | tee $(A1_BUILD)/logs/a1_prune.log | tail -1
 	@echo "flow: flow/lib/a1_route.py -> $(A1_BUILD)/logs/a1_route.log"
-	@rm -f $(A1_BUILD)/a1_freed.txt; for round in 1 2 3; do \
-		$(A1_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(A1_THREADS) -python flow/lib/a1_route.py 2>&1 \
-		| tee $(A1_BUILD)/logs/a1_route_$$round.log | { grep --line-buffered -E '^\[flow\]|ERROR|^Error|Traceback' || true; }; \
+	@rm -f $(A1_BUILD)/a1_freed.txt $(A1_BUILD)/a1_markers.txt; for round in $$(seq $(A1_ROUTE_ROUNDS)); do \
+		$(A1_ENV) A1_ROUTE_ROUND=$$round A1_ROUTE_ROUNDS=$(A1_ROUTE_ROUNDS) $(OPENROAD) -no_init -no_splash -exit \
+		-threads $(A1_THREADS) -python flow/lib/a1_route.py 2>&1 | tee $(A1_BUILD)/logs/a1_route_$$round.log \
+		| { grep --line-buffered -E '^\[flow\]|ERROR|^Error|Traceback' || true; }; \
 		grep -q '^\[flow\] wrote $(A1_BUILD)/a1_routed.def' $(A1_BUILD)/logs/a1_route_$$round.log && break; \
-		grep -q 'route again with those nets' $(A1_BUILD)/logs/a1_route_$$round.log && [ $$round -lt 3 ] || exit 1; \
+		grep -q 'route again with those nets' $(A1_BUILD)/logs/a1_route_$$round.log || exit 1; \
 	done
 	set -o pipefail; $(PYTHON) flow/lib/a1_splice.py $(A1_BUILD)/a1_pruned.def $(A1_BUILD)/a1_routed.def \
 		$(A1_BUILD)/a1_routed_nets.txt $(A1_BUILD)/a1_kept_vias.txt $(A1_BUILD)/a1_final.def | tee $(A1_BUILD)/logs/a1_splice.log | tail -1

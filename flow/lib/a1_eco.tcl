@@ -80,15 +80,17 @@ proc buffered_nets {net} {
     return $nets
 }
 
-# The copy of a register's output whose driver stands nearest a point
+# The copy of a register's output with a pin nearest a point, so that a new load adds the least wire
 proc nearest_copy {register point} {
     set best ""
     set best_distance Inf
     foreach net [buffered_nets [[output_iterm [find_inst $register]] getNet]] {
-        set distance [distance [driver_inst $net] $point]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach iterm [$net getITerms] {
+            set distance [distance [$iterm getInst] $point]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     return $best
@@ -97,7 +99,8 @@ proc nearest_copy {register point} {
 # Index the idle spare gates: every signal input still on its group's tie net and the output open
 set idle_spares [dict create]
 foreach inst [[block] getInsts] {
-    if {![string match ${spare_prefix}_*_* [$inst getName]] || [is_scan_flop $inst]} {
+    if {![string match ${spare_prefix}_*_* [$inst getName]] || [is_scan_flop $inst]
+            || [$inst getName] in $a1_avoided_spares} {
         continue
     }
     set idle 1
@@ -121,10 +124,9 @@ dict for {master insts} $idle_spares {
     stage_log [format "idle spares: %-26s %4d" $master [llength $insts]]
 }
 
-# Take the idle spare of a master nearest a point, among those within reach of the change's site
-set used_spares [dict create]
-proc take_spare {change master point site} {
-    global idle_spares used_spares a1_spare_reach
+# The idle spare of a master nearest a point, among those within reach of the change's site
+proc nearest_spare {master point site} {
+    global idle_spares a1_spare_reach
     set best ""
     set best_distance Inf
     foreach inst [dict get $idle_spares $master] {
@@ -134,13 +136,21 @@ proc take_spare {change master point site} {
             set best_distance $distance
         }
     }
+    return $best
+}
+
+# Take that spare for a change
+set used_spares [dict create]
+proc take_spare {change master point site} {
+    global idle_spares used_spares a1_spare_reach
+    set best [nearest_spare $master $point $site]
     if {$best eq ""} {
         error "change ($change): no idle $master within $a1_spare_reach um of the site"
     }
     dict set idle_spares $master [lsearch -all -inline -not -exact [dict get $idle_spares $master] $best]
     dict lappend used_spares $change [$best getName]
     stage_log [format "change (%s): %-14s %-26s %6.1f um from its logic, %6.1f um from the site" \
-        $change [$best getName] $master [um $best_distance] [um [distance $best $site]]]
+        $change [$best getName] $master [um [distance $best $point]] [um [distance $best $site]]]
     return $best
 }
 
@@ -180,54 +190,67 @@ proc new_net {change name} {
     return $net
 }
 
+# Repeat a net towards a point through an even number of spare inverters, one at least every span
+# The spares are size 1, so a long net needs them to keep its slew and load within the limits.
+proc repeat_towards {change net from to name} {
+    global a1_repeater_span
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set length [um [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+    set count [expr {int(ceil($length / $a1_repeater_span)) - 1}]
+    if {$count % 2} {
+        incr count
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set point [list [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+            [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
+        set repeater [take_spare $change sky130_fd_sc_hd__inv_1 $point $point]
+        set next [new_net $change ${name}_$index]
+        connect_pin $repeater A $net
+        connect_pin $repeater Y $next
+        set net $next
+    }
+    return $net
+}
+
 # Change (a): a sample whose gain-step flag is set starts no Kalman update for its branch
-# res_cancelled feeds only commit_ok, and synthesis merges both branches' commit_ok into one gate that the
-# branch register selects. The mask therefore goes on res_cancelled at that gate's input, as res_cancelled
-# and not gain_step[branch], which equals masking each branch's commit_ok with its own flag.
+# The residual flag that lets an update commit is cleared at its register's input when the running update's
+# branch has the gain-step flag of the same sample. The flags' registers sit by the RX pins, far from the
+# engine, so they reach the mask through spare inverters.
 proc change_a {} {
-    global a1_cancelled_register a1_gain_step_registers a1_branch_register
+    global a1_cancelled_register a1_gain_flag_registers a1_branch_register
 
-    # Find the commit gate behind the residual flag's buffers
-    set loads {}
-    foreach net [buffered_nets [[output_iterm [find_inst $a1_cancelled_register]] getNet]] {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && ![is_buffer $inst] && [[$iterm getMTerm] getName] ne "SCD"} {
-                lappend loads $iterm
-            }
-        }
-    }
-    if {[llength $loads] == 0} {
-        error "change (a): res_cancelled drives no gate"
-    }
-    set gain_steps [lmap register $a1_gain_step_registers {find_inst $register}]
-    set site [centre_of [concat [lmap iterm $loads {$iterm getInst}] $gain_steps]]
-    stage_log [format "change (a): site at (%.1f, %.1f) um, %d commit gate input(s)" \
-        [um [lindex $site 0]] [um [lindex $site 1]] [llength $loads]]
+    # Find the residual flag's register and its input
+    set cancelled [find_inst $a1_cancelled_register]
+    set cancelled_input [[$cancelled findITerm D] getNet]
+    set flags [lmap register $a1_gain_flag_registers {find_inst $register}]
+    set site [inst_center $cancelled]
+    stage_log [format "change (a): site at (%.1f, %.1f) um, the input of %s" \
+        [um [lindex $site 0]] [um [lindex $site 1]] [$cancelled getName]]
 
-    # Select the active branch's gain-step flag, inverted
+    # Select the running branch's gain-step flag, inverted
     set select [take_spare a sky130_fd_sc_hd__mux2i_1 $site $site]
+    set select_point [inst_center $select]
     set no_step [new_net a no_gain_step]
-    connect_pin $select A0 [[output_iterm [lindex $gain_steps 0]] getNet]
-    connect_pin $select A1 [[output_iterm [lindex $gain_steps 1]] getNet]
-    connect_pin $select S [nearest_copy $a1_branch_register $site]
+    foreach flag $flags pin {A0 A1} index {0 1} {
+        set net [repeat_towards a [[output_iterm $flag] getNet] [inst_center $flag] $select_point step${index}]
+        connect_pin $select $pin $net
+    }
+    connect_pin $select S [nearest_copy $a1_branch_register $select_point]
     connect_pin $select Y $no_step
 
     # Mask the residual flag with it
     set mask [take_spare a sky130_fd_sc_hd__nand2_1 $site $site]
     set masked_n [new_net a cancelled_masked_n]
-    connect_pin $mask A [[lindex $loads 0] getNet]
+    connect_pin $mask A $cancelled_input
     connect_pin $mask B $no_step
     connect_pin $mask Y $masked_n
     set invert [take_spare a sky130_fd_sc_hd__inv_1 $site $site]
     set masked [new_net a cancelled_masked]
     connect_pin $invert A $masked_n
     connect_pin $invert Y $masked
-
-    # Feed the commit gate from the masked flag
-    foreach iterm $loads {
-        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $masked
-    }
+    connect_pin $cancelled D $masked
 }
 
 # Change (b): a residual output never reads -32,768
@@ -247,14 +270,29 @@ proc residual_bits {port} {
 }
 
 proc change_b_output {port site} {
+    global a1_nor4_reach idle_spares
     set bits [residual_bits $port]
     set point [centre_of [lmap net $bits {driver_inst $net}]]
     stage_log [format "change (b): %s registers at (%.1f, %.1f) um" $port [um [lindex $point 0]] [um [lindex $point 1]]]
 
-    # Find bits 1 to 14 low
+    # Find bits 1 to 14 low in the four idle nor4 that stand closest together near the registers
+    # Their outputs then stay short, and the registers drive the longer wires.
+    set cluster_point $point
+    set best_spread Inf
+    set candidates [lsort -real -index 1 [lmap inst [dict get $idle_spares sky130_fd_sc_hd__nor4_1] {
+        list $inst [distance $inst $point]}]]
+    foreach candidate [lrange $candidates 0 11] {
+        set centre [inst_center [lindex $candidate 0]]
+        set spread [lindex [lsort -real [lmap other [lrange $candidates 0 11] {distance [lindex $other 0] $centre}]] 3]
+        if {$spread < $best_spread} {
+            set best_spread $spread
+            set cluster_point $centre
+        }
+    }
     set low_nets {}
+    set detects {}
     foreach group {{1 2 3 4} {5 6 7 8} {9 10 11 12} {13 14}} {
-        set detect [take_spare b sky130_fd_sc_hd__nor4_1 $point $site]
+        set detect [take_spare b sky130_fd_sc_hd__nor4_1 $cluster_point $site]
         foreach bit $group pin {A B C D} {
             if {$bit ne ""} {
                 connect_pin $detect $pin [lindex $bits $bit]
@@ -263,13 +301,41 @@ proc change_b_output {port site} {
         set net [new_net b ${port}_low_[lindex $group 0]]
         connect_pin $detect Y $net
         lappend low_nets $net
+        lappend detects $detect
     }
-    set join [take_spare b sky130_fd_sc_hd__and4_1 $point $site]
+
+    # Join them in an and4, or where none stands beside the four nor4, in two nand2 and an a21oi with both
+    # inputs of its AND on one net, which is a nor2 (the nearest nor2 may stand far off)
+    # A size-1 nor4 drives only a short net within the slew limit at ss.
     set middle_low [new_net b ${port}_middle_low]
-    foreach net $low_nets pin {A B C D} {
-        connect_pin $join $pin $net
+    set join [nearest_spare sky130_fd_sc_hd__and4_1 [centre_of $detects] $site]
+    set farthest [expr {$join eq "" ? Inf : 0}]
+    foreach detect [expr {$join eq "" ? {} : $detects}] {
+        set farthest [expr {max($farthest, [um [distance $detect [inst_center $join]]])}]
     }
-    connect_pin $join X $middle_low
+    if {$farthest <= $a1_nor4_reach} {
+        set join [take_spare b sky130_fd_sc_hd__and4_1 [centre_of $detects] $site]
+        foreach net $low_nets pin {A B C D} {
+            connect_pin $join $pin $net
+        }
+        connect_pin $join X $middle_low
+    } else {
+        stage_log [format "change (b): %s has no and4 within %.0f um of its nor4 (%.1f um)" $port $a1_nor4_reach $farthest]
+        set pairs {}
+        foreach first {0 2} {
+            set pair [take_spare b sky130_fd_sc_hd__nand2_1 [centre_of [lrange $detects $first [expr {$first + 1}]]] $site]
+            set net [new_net b ${port}_pair_[expr {$first / 2}]]
+            connect_pin $pair A [lindex $low_nets $first]
+            connect_pin $pair B [lindex $low_nets [expr {$first + 1}]]
+            connect_pin $pair Y $net
+            lappend pairs $pair $net
+        }
+        set join [take_spare b sky130_fd_sc_hd__a21oi_1 [centre_of [list [lindex $pairs 0] [lindex $pairs 2]]] $site]
+        connect_pin $join A1 [lindex $pairs 1]
+        connect_pin $join A2 [lindex $pairs 1]
+        connect_pin $join B1 [lindex $pairs 3]
+        connect_pin $join Y $middle_low
+    }
 
     # Form the new bit 0
     set form [take_spare b sky130_fd_sc_hd__a21oi_1 $point $site]

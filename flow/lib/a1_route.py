@@ -62,13 +62,13 @@ for name in sorted(changed):
     if net.getWire() is not None:
         for item in wire_shapes(net.getWire()):
             if item.isVia() and is_mcon(item.getTechVia()):
-                a0_mcons.append((*item.getViaXY(), item.getTechVia()))
+                a0_mcons.append((*item.getViaXY(), item.getTechVia(), "wire"))
         odb.dbWire.destroy(net.getWire())
 with open(f"{build_dir}/a1_cut_vias.txt") as cut:
     for line in cut:
         if line.strip():
             x, y, name = line.split()
-            a0_mcons.append((int(x), int(y), tech.getDB().getTech().findVia(name)))
+            a0_mcons.append((int(x), int(y), tech.getDB().getTech().findVia(name), "cut"))
 
 
 # Hold every other routed net as special wiring, so that routing can neither rip nor move it
@@ -159,7 +159,11 @@ def via_boxes(via, layer, x, y):
             for box in via.getBoxes() if box.getTechLayer().getName() == layer]
 
 
-def keep_mcon(x, y, via):
+def near_marker(x, y):
+    return any(x0 - reach <= x <= x1 + reach and y0 - reach <= y <= y1 + reach for x0, y0, x1, y1 in marker_boxes)
+
+
+def keep_mcon(x, y, via, origin):
     pins = pin_under(x, y)
     if len(pins) != 1:
         log(f"WARNING A0's mcon at ({x}, {y}) lies on {len(pins)} pins and is not kept")
@@ -171,7 +175,8 @@ def keep_mcon(x, y, via):
         sys.exit(f"[flow] ERROR A0's mcon at ({x}, {y}) is on held net {net.getName()}")
     pin_rects = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
                  for layer, rect in iterm.getGeometries() if layer.getName() == "li1"]
-    if not any(uncovered(square, pin_rects) for square in via_boxes(via, "li1", x, y)):
+    stands_out = any(uncovered(square, pin_rects) for square in via_boxes(via, "li1", x, y))
+    if not stands_out and not (origin == "wire" and near_marker(x, y)):
         return
     term = odb.dbBTerm.create(net, f"a1_mcon_{len(kept)}")
     term.setSigType("SIGNAL")
@@ -186,11 +191,19 @@ def keep_mcon(x, y, via):
     kept.append((net.getName(), x, y, via.getName(), via_boxes(via, "met1", x, y)))
 
 
-unique = {(x, y, via.getName()): via for x, y, via in a0_mcons}
-for (x, y, _), via in unique.items():
-    keep_mcon(x, y, via)
-log(f"kept {len(kept)} of {len(unique)} A0 mcons on the changed nets, those whose li1 stands outside the pin; "
-    f"{len(lost)} on no single pin")
+# Markers that earlier rounds left near a pin keep A0's mcons on that net's own pins nearby
+# The router then lands where A0 did, beside held wires that its own access points can't clear.
+reach = block.getDbUnitsPerMicron()
+marker_boxes = []
+if os.path.exists(f"{build_dir}/a1_markers.txt"):
+    with open(f"{build_dir}/a1_markers.txt") as boxes:
+        marker_boxes = [tuple(int(value) for value in line.split()) for line in boxes if line.strip()]
+
+unique = {(x, y, via.getName()): (via, origin) for x, y, via, origin in a0_mcons}
+for (x, y, _), (via, origin) in unique.items():
+    keep_mcon(x, y, via, origin)
+log(f"kept {len(kept)} of {len(unique)} A0 mcons on the changed nets, those whose li1 stands outside the pin "
+    f"or near {len(marker_boxes)} earlier markers; {len(lost)} on no single pin")
 
 # Report kept pads of different nets that stand too close
 for index, (name, x, y, _, pads) in enumerate(kept):
@@ -216,31 +229,51 @@ def route():
     design.evalTclString("detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
                          f"-droute_end_iter $a1_route_end_iteration -output_drc {report} -verbose 1")
     log(f"detailed route done after {time.time() - started:.0f} s")
-    with open(report) as markers:
-        return [line.split()[1:] for line in markers if line.strip().startswith("srcs:")]
+    found = []
+    with open(report) as lines:
+        for line in lines:
+            words = line.split()
+            if line.strip().startswith("srcs:"):
+                sources = words[1:]
+            elif line.strip().startswith("bbox"):
+                numbers = [float(value) for value in line.replace("(", " ").replace(")", " ").replace(",", " ").split()
+                           if value.replace(".", "", 1).lstrip("-").isdigit()]
+                found.append((sources, [round(value * reach) for value in numbers[:4]]))
+    return found
 
 
-# Name the held nets that a marker finds beside a changed net
+# Name the held nets that a marker finds beside a changed net, and note where the marker lies
 # A held net can't give way, so a changed net that finds no legal path beside it keeps its marker. The make
-# rule then runs this script again with those nets routed too, because the router takes no new pin after its
-# first run in a session. Clock nets stay held, so that the clock tree keeps A0's wires.
+# rule then runs this script again with those nets routed too, and with A0's mcons kept near the marker,
+# because the router takes no new pin after its first run in a session. Clock nets stay held, so that the
+# clock tree keeps A0's wires. Markers left after the last round stop the stage.
+route_round = int(os.environ.get("A1_ROUTE_ROUND", "1"))
+route_rounds = int(os.environ.get("A1_ROUTE_ROUNDS", "1"))
 markers = route()
 freed = set()
-for sources in markers:
+boxes = set()
+for sources, box in markers:
     names = [source.split(":", 1)[1] for source in sources if source.startswith("net:")]
     if not any(name in changed for name in names):
         continue
+    boxes.add(tuple(box))
     for name in names:
         net = block.findNet(name)
         if name not in changed and net is not None and net.isSpecial() \
                 and net.getSigType() not in ("POWER", "GROUND", "CLOCK"):
             freed.add(name)
-own = sum(1 for sources in markers if any(source.split(":", 1)[-1] in changed for source in sources))
-log(f"{len(markers)} markers, {own} on changed nets, {len(freed)} held nets beside them")
-if own and freed:
+new_boxes = boxes - set(marker_boxes)
+log(f"{len(markers)} markers, {len(boxes)} places on changed nets, {len(freed)} held nets beside them")
+if boxes:
+    if route_round >= route_rounds or not (freed or new_boxes):
+        for sources, box in markers:
+            log(f"ERROR marker left on {' '.join(sources)} at {' '.join(str(value) for value in box)}")
+        sys.exit(f"[flow] ERROR {len(markers)} markers left after routing round {route_round} of {route_rounds}")
     with open(f"{build_dir}/a1_freed.txt", "a") as names:
         names.write("".join(f"{name}\n" for name in sorted(freed)))
-    log(f"wrote {build_dir}/a1_freed.txt, route again with those nets")
+    with open(f"{build_dir}/a1_markers.txt", "a") as places:
+        places.write("".join(" ".join(str(value) for value in box) + "\n" for box in sorted(new_boxes)))
+    log(f"wrote {build_dir}/a1_freed.txt and a1_markers.txt, route again with those nets and mcons")
     sys.exit(3)
 
 # Write the routed nets and the mcons that the splice puts back on them

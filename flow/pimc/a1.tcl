@@ -9,9 +9,10 @@ set a1_thread_count 3
 # can clear.
 set a1_route_end_iteration 20
 
-# Change (a): the commit gate's residual flag, the gain-step flags and the branch select
+# Change (a): the residual flag that lets an update commit, the gain-step flags a stage ahead of it and the
+# running update's branch
 set a1_cancelled_register {u_mac.res_cancelled$_DFF_P_}
-set a1_gain_step_registers {{u_mac.gain_step[0]$_DFF_P_} {u_mac.gain_step[1]$_DFF_P_}}
+set a1_gain_flag_registers {{u_mac.diff_gain[0]$_DFF_P_} {u_mac.diff_gain[1]$_DFF_P_}}
 set a1_branch_register {u_kalman.branch$_DFF_PN0_}
 
 # Change (b): the residual outputs, 16 bits each
@@ -21,3 +22,10 @@ set a1_residual_ports {res_i0 res_q0 res_i1 res_q1}
 set a1_spare_reach $spare_reach
 set a1_buffer_masters {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__dlygate*}
 set a1_gate_limit 30
+# The pins of spare_437_3 lie beside a met1 wire of the clock leaf clknet_leaf_252_clk_regs, and four routing
+# rounds on r14 left markers there every time.
+set a1_avoided_spares {spare_437_3}
+# A size-1 spare inverter drives about 150 um of routed wire within the slew limit at ss.
+set a1_repeater_span 150.0
+# A size-1 nor4 drives about 30 um of routed wire within the slew limit at ss.
+set a1_nor4_reach 30.0
