@@ -448,6 +448,9 @@ A1 is held to the same limits as A0. Change (b) adds gates between the
 residual registers and the ``res_*`` pins. The dry run of r9, on placement
 parasitics, estimated the slack of that output path at 3.716 ns with the
 change against 5.393 ns without it, inside the same 5.7 ns output budget.
+On the routed A1 of run r14a1 the flow's timing report, on its own
+extraction, puts the worst path through change (b)'s gates at +4.115 ns at
+ss, and sign-off finds no setup miss at any corner.
 *Boaster-PIMC interface*, section Revision A1, gives the port behaviour of
 both changes.
 
@@ -560,11 +563,11 @@ For A1, ``make a1-rtl`` copies the sources to ``build/a1/src`` and applies
 both patches (``A1_CHANGES=a`` or ``A1_CHANGES=b`` applies one), and
 ``make a1-cases`` writes the A1 test cases. ``make a1`` runs the A1 ECO
 stage on A0's final database and writes its database, netlist, DEF, SPEF
-and GDS. A1 is not signed off (``runs/r14_a1_eco.rst``), so its views are
-not ready for integration. ``make handoff-a1`` was run on an A1 database
-that the earlier A1 stage of commit ea810ae, which routed the whole block
-again, built from run r14's final database, and its views read back as
-those of A0 did. On those files
-OpenSTA reads a worst setup slack of -0.891 ns at ss in ``func``, at the
-enable of the clock gate ``u_kalman.g_port[1].u_port_gate``, where A0 has
-none below +0.297 ns.
+and GDS. A1 is not signed off (run r14a1, ``runs/r14_a1_eco.rst``), so
+its views are not ready for integration. On r14's final database its
+sign-off passes setup and hold at every corner and fails on 6 pins over
+the slew limit at ss (worst 0.7835 ns against 0.75 ns), on one gate-level
+run of change (a) and on the frozen check's count of new mcons.
+``make handoff-a1`` built A1's views from that database. Read back in
+OpenSTA as above (netlist, ``func`` SDC and SPEF), they give a worst setup
+slack of +0.30 ns at ss and a worst hold slack of +0.01 ns at ff.

@@ -32,7 +32,7 @@ $(A1_BUILD)/6_final.odb $(A1_BUILD)/6_final.def $(A1_BUILD)/6_final.v &: $(A1_BU
 	set -o pipefail; $(PYTHON) flow/lib/a1_prune.py $(A1_BUILD)/a1_connected.def $(A1_BUILD)/a1_departed.txt \
 		$(A1_BUILD)/a1_pruned.def $(A1_BUILD)/a1_reroute.txt $(A1_BUILD)/a1_cut_vias.txt | tee $(A1_BUILD)/logs/a1_prune.log | tail -1
 	@echo "flow: flow/lib/a1_route.py -> $(A1_BUILD)/logs/a1_route.log"
-	@rm -f $(A1_BUILD)/a1_freed.txt $(A1_BUILD)/a1_markers.txt; for round in $$(seq $(A1_ROUTE_ROUNDS)); do \
+	@rm -f $(A1_BUILD)/a1_freed.txt $(A1_BUILD)/a1_markers.txt $(A1_BUILD)/logs/a1_route_*.log; for round in $$(seq $(A1_ROUTE_ROUNDS)); do \
 		$(A1_ENV) A1_ROUTE_ROUND=$$round A1_ROUTE_ROUNDS=$(A1_ROUTE_ROUNDS) $(OPENROAD) -no_init -no_splash -exit \
 		-threads $(A1_THREADS) -python flow/lib/a1_route.py 2>&1 | tee $(A1_BUILD)/logs/a1_route_$$round.log \
 		| { grep --line-buffered -E '^\[flow\]|ERROR|^Error|Traceback' || true; }; \

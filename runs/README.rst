@@ -71,13 +71,16 @@ r14    2026-12-24  GDS, one make          +0.297    0          +0.009  0        
                    signoff, SIGNOFF PASS
 r14a1  2026-12-24  A1 stage trials on     ..        ..         ..                        ..
                    r14's databases
+r14a1  2026-12-24  A1 on r14's final      +0.298    0          +0.009  0         0, 0    1,303,521 (53.0%)
+                   database, both
+                   changes, sign-off
 =====  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last rows of r10, r11,
-r12, r12e, r13 and r14 hold sign-off's figures on its own extraction, and their
+r12, r12e, r13, r14 and r14a1 hold sign-off's figures on its own extraction, and their
 DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
@@ -134,8 +137,10 @@ Records:
 * ``r14_make_signoff.rst``: one ``make signoff`` from a clean checkout of
   the present flow, which gives SIGNOFF PASS for A0 with the project's own
   checks passing.
-* ``r14_a1_eco.rst``: respin A1 routed with every other wire held and A0's
-  mcons kept, on r14's databases.
+* ``r14_a1_eco.rst``: respin A1 routed with every other wire held, the A0
+  mcons that li1 needs kept, change (a) moved to the residual flag's
+  register, and the A1 sign-off on r14's final database (27 checks pass,
+  slew, one gate-level run and the frozen check fail).
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree

@@ -103,12 +103,151 @@ routing run      both changes                (b) alone
 
 The log of the second run of (b) alone was overwritten by a later
 ``make a1-check``, which started the stage again, so only its outcome
-(a third run with one more net) is known. Every marker names a changed net. Freeing the held nets beside them does
-not clear them, and the router reaches A0's kept pads less easily than a
-cell pin, so the next attempt must keep the changed nets' own A0 wires as
-well (a branch to each new pin instead of a whole net routed again), or
-let the router use a kept pad from any side.
+(a third run with one more net) is known.
 
-Not judged on an A1 of r14: the layer comparison, the spare count and
-sign-off (frozen, routing, antenna, equivalence, timing). A1 is not signed
-off.
+Trial 3: only the mcons that li1 needs
+--------------------------------------
+
+The markers of trial 2 were mostly shorts between kept pads of two
+changed nets, for example ``a1_b_res_q1_low_5`` against
+``a1_b_res_q1_low_9``. Those pads are A0's mcons on the inputs of one
+spare nor4. A0 tied the inputs together, so their pads may stand closer
+than two nets allow, and no route can separate them once the inputs go to
+different nets. An mcon whose li1 square lies inside its pin leaves li1 as
+it was when it goes. The routing step now keeps only A0's mcons whose li1
+square stands outside the pin's li1, which is where trial 1 found its 58
+differences::
+
+    both changes   [flow] kept 58 of 542 A0 mcons on the changed nets, those whose li1 stands outside the pin
+    (b) alone      [flow] kept 53 of 508 A0 mcons on the changed nets, those whose li1 stands outside the pin
+
+Both builds then routed in three rounds (commit 24f354e), from 6 and 4
+markers to 2, and the layer comparison passed with no li1 difference::
+
+    li1.drawing       67/20          0       0.00       0
+    mcon.drawing      67/44        305       8.42       0
+    layers: PASS differences only on mcon met1 met2 met3 met4 via via2 via3
+
+The last 2 markers stood between ``spare_443_low`` and a held clock leaf,
+which no round frees, and the stage went on with them. It now stops
+instead, and a marker also keeps the A0 mcons of the changed nets within
+1 um of it for the next round, so that the router lands where A0 did
+beside a held wire. With that rule the build of both changes routed with
+no marker in three rounds (6, 3 and 0 markers).
+
+Sign-off on trial 3 with both changes found what the flow's own timing,
+on its own extraction, had not::
+
+    FAIL  slack        setup/func/ss_100C_1v60: -1.1555 ns (at least 0), u_kalman.branch$_DFF_PN0_/Q to
+                       u_kalman.g_port[1].u_port_gate.u_cell/GATE; 8 of 25324 endpoints miss
+    FAIL  electrical   slew/func/ss_100C_1v60: 16 pins over; worst _152846_/B 2.456 ns, spare_221_4/Y 2.438 ns
+                       capacitance/func/ss_100C_1v60: 2 pins over; worst spare_221_4/Y 200.2 fF
+    FAIL  gatesim      final/test=resets: UPDATES0 moved from 3 to 4 after the AXI reset cleared adapt_en0
+
+Change (a) had put its gates midway between the commit gate
+(``_152846_``, at y = 1,515 um) and the gain-step registers by the RX pins
+(y = 169 to 237 um), so one size-1 inverter drove 1,033 um of wire into
+the commit gate, and the commit gate's paths to the port clock gates have
+little of the cycle left. The same run passed the bench, equivalence, the
+RTL comparison, routing, DRC, LVS and the IR drop. The gate-level miss
+came only with change (a): gatesim of the (b)-alone build passed 24 of 24.
+
+Trial 4: change (a) at the residual flag's register
+---------------------------------------------------
+
+The patch of change (a) now clears ``res_cancelled`` at its register's
+input when ``diff_gain``, the sample's flags a stage ahead, holds the flag
+of the running update's branch. The update's branch can't change between
+that register's load and the update's own residual, so the commit comes
+out as before, and the A1 bench passed 16 of 16 on the new patch with the
+mutants. That register sits in the engine's part of the die (y = 1,035 um),
+and the path from ``diff_gain`` has a whole cycle. Each flag reaches the
+mask through six spare inverters, one at least every 150 um. Change (b)
+took its nor4 for the output ``res_q0`` up to 51 um from the and4 that
+joins them (0.90 ns of slew at ss in trial 3's (b)-alone build), so each
+output now takes the four idle nor4 that stand closest together. A spare
+inverter beside a clock leaf (``spare_437_3``) left markers in four rounds
+of an intermediate run and is no longer used. The connection and routing
+steps of both changes::
+
+    [flow] 111 nets to route again, 106 pins to cut from the wires of the others
+    prune: wrote build/a1/a1_pruned.def with 8 nets pruned and 19 to route again
+    [flow] detailed route done after 846 s
+    [flow] 14 markers, 14 places on changed nets, 8 held nets beside them
+    [flow] detailed route done after 686 s
+    [flow] 2 markers, 2 places on changed nets, 2 held nets beside them
+    [flow] detailed route done after 448 s
+    [flow] 0 markers, 0 places on changed nets, 0 held nets beside them
+    [flow] wrote build/a1/a1_routed.def, 140 nets routed, 97 of A0's mcons kept
+    spares: change (a) uses 15 spare gates of 30 (13 inv_1, 1 mux2i_1, 1 nand2_1) ok
+    spares: change (b) uses 28 spare gates of 30 (4 a21oi_1, 4 and4_1, 4 inv_1, 16 nor4_1) ok
+    layers: PASS differences only on mcon met1 met2 met3 met4 via via2 via3
+
+The changed nets hold 17.3 mm of wire against 11.8 mm in A0. The router
+goes round the held wires, so a rerouted residual bit, for example
+``u_mac.res_q0[10]``, grew from 155 to 302 um.
+
+(b) alone (``A1_CHANGES=b``), on the same scripts, routed in three rounds
+(4, then 1, then 0 markers), used 28 spare gates and passed the layer
+comparison. Its sign-off subset::
+
+    PASS  equiv        6 of 6 items passed, 152 s
+    FAIL  frozen       9 of 10 items passed, 303 s
+            fail layer/li1: 90 changes: _092111_ (L1M1_PR_MR new at 1509.03 299.71), a1_b_res_i0_bit0 (L1M1_PR_MR new at 1575.5 125.63), ...
+    PASS  electrical   19 of 19 items passed, 426 s
+    PASS  slack        48 of 48 items passed, 427 s
+    FAIL  routing      5 of 6 items passed, 934 s
+            fail rules/Metal_Spacing/met1: 1 in .../routing/violations.txt: net143 and u_mac.res_i0[1] at 1533.783 110.330 um
+
+The router's own report had no marker there, so its check and sign-off's
+differ on a held net beside a routed one. An earlier (b)-alone build, on
+commit 24f354e, had also passed equivalence and the layer comparison, and
+its gate-level runs passed 24 of 24.
+
+A1 sign-off
+-----------
+
+``signoff run signoff/pimc_a1.toml -j 8 --record`` on the build of both
+changes (run r14a1, scripts of commit 27dbc72) passed 27 checks and
+failed three::
+
+    FAIL  electrical   17 of 19 items passed, 605 s
+            fail slew/func/ss_100C_1v60: 6 pins over; worst spare_437_4/A 0.7835 ns (at most 0.75), spare_201_4/Y 0.7833 ns (at most 0.75)
+            fail slew/shift/ss_100C_1v60: 6 pins over; worst spare_437_4/A 0.7835 ns (at most 0.75), spare_201_4/Y 0.7833 ns (at most 0.75)
+    FAIL  frozen       9 of 10 items passed, 780 s
+            fail layer/li1: 125 changes: _092111_ (L1M1_PR_MR new at 1509.03 299.71), _110118_ (L1M1_PR_MR new at 1623.6 842.01), ...
+    FAIL  gatesim      23 of 24 items passed, 1084 s
+            fail final/test=resets: fails from seed1, ones: BENCH FAIL: 1 errors in run resets, after: ERROR cycle 4556:
+            UPDATES0 moved from 3 to 4 after the AXI reset cleared adapt_en0
+    SIGNOFF FAIL pimc_a1 (not signed off): 27 passed; failed: gatesim, frozen, electrical
+
+====================  =====================  =====================  ==================
+item                  A0 (r14)               A1, trial 3 (both)     A1, trial 4 (both)
+====================  =====================  =====================  ==================
+setup, func ss        +0.297 ns              -1.1555 ns             +0.2982 ns
+hold, ff              +0.009 ns              +0.0087 ns             +0.0094 ns
+slew at ss            0 pins over            16 pins, 2.456 ns      6 pins, 0.7835 ns
+capacitance           0 pins over            2 pins, 200.2 fF       0 pins over
+gatesim               24 of 24               23 of 24               23 of 24
+equiv, rtl            pass                   pass                   pass
+routing, DRC, LVS     pass                   pass                   pass
+power, IR drop        182.55 mW, 0.45%       182.38 mW, pass        182.38 mW, pass
+====================  =====================  =====================  ==================
+
+The six pins over the slew limit are the repeater segment from
+``spare_201_4`` to ``spare_437_4`` of change (a), whose first spare stands
+81 um off the line, and the net of ``u_mac.res_i0[10]`` (0.7666 ns), which
+change (b) routes again round the held wires. Repeaters every 120 um left
+one point with no idle inverter within 100 um, and a greedy choice of the
+next inverter within 150 um took more than 15 inverters on one branch, so
+neither reached routing. The ``resets`` miss comes at the same cycle with
+both implementations of change (a). The resynthesized A1 netlist passes
+that run, the (b)-alone netlist passes it, and equiv and rtl prove the A1
+netlist equal to both in functional mode, so its cause is not found. The
+frozen check counts each new mcon as a li1 change, which the respin can't
+avoid on the spare outputs that A0 left open, while the layer comparison
+of the GDS shows li1 unchanged. That row is a fault of the check
+(``signoff/pending``).
+
+``make handoff-a1`` built A1's views from this database.
+A1 is not signed off.

@@ -17,10 +17,13 @@ commit ea810ae (run r14, `runs/r14_make_signoff.rst`) built every stage to
 GDS and gave SIGNOFF PASS for `pimc` in both modes at every corner, and the
 project's own checks passed on its final database. The RTL is frozen at
 commit 33b9d40, with one change since (de4cb2c), and the die is
-2,788.28 x 1,992.00 um (5,554,253.76 um2). Respin A1 is not signed off: its
-ECO stage now routes only the changed nets with every other wire held and
-A0's mcons kept, and its sign-off has not run on r14's database
-(`runs/r14_a1_eco.rst`).
+2,788.28 x 1,992.00 um (5,554,253.76 um2). Respin A1 is not signed off. Its ECO stage, on r14's final database,
+routes with no marker, uses 15 and 28 spare gates and changes no layer
+but mcon, met1 to met4 and their vias in the GDS. Its sign-off (run
+r14a1, commit 27dbc72, `runs/r14_a1_eco.rst`) still fails on 6 pins over
+the slew limit at ss (worst 0.7835 ns against 0.75), on one gate-level
+run of change (a), and on the frozen check, which counts every new mcon as
+a li1 change and is listed as a fault of that check.
 
 ## Targets
 
@@ -34,7 +37,7 @@ A0's mcons kept, and its sign-off has not run on r14's database
 | synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,408 without buffers and ties | r14 sign-off, ea810ae |
 | die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r14, ea810ae |
 | utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r14, ea810ae |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.42% of the final cell area (454 groups, 30,801 um2), farthest row point 90.1 um; change (a) finds 8 A21OI within reach | r14 (`check_floorplan.tcl` on the final database), r13 (A1 dry run) |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.42% of the final cell area (454 groups, 30,801 um2), farthest row point 90.1 um; A1 uses 15 for change (a) and 28 for change (b), at most 30 each | r14 (`check_floorplan.tcl` on the final database), r14a1 (`make a1-spares`) |
 | static IR drop per rail | <= 3% | 0.45% (8.08 mV), static, at the workload's power, fed at both ends of every met5 strap | r14 sign-off, ea810ae |
 | clock insertion at ss | about 4 ns (plan) | `clk` mean 7.057 ns (6.511 to 7.833 ns), `axi_clk` 7.135 ns; 3.939 ns at tt, 2.629 ns at ff | r14, `make clock-report` on sign-off's extraction |
 | bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r14 sign-off, ea810ae |
@@ -101,24 +104,32 @@ Open:
   ss and ff only. Both are fits to r12's extraction and differ by up to 5%.
   The incremental global route of that stage also leaves its congestion
   report in a file with a control character for a name in the checkout.
-* Respin A1 is not signed off, and no A1 database of r14 is built yet. On
-  r12's database (`runs/r12_a1_eco.rst`) the ECO stage used 3 and 28
-  spare gates and its netlist was equivalent to the patched RTL, but li1
-  differed under new and moved mcons, and three new nets broke an antenna
-  ratio. The stage now routes only the changed nets with every other wire
-  held (`runs/r14_a1_eco.rst`). On r14's detailed route that left no new
-  li1 pad and added no antenna violation, but A0's pads on rerouted nets
-  moved (58 li1 differences). With A0's mcons kept in place as well, the
-  router leaves markers beside held nets. Three routing runs, each with the held nets beside the last
-  markers freed, ended at 40 markers for both changes and 26 for (b)
-  alone, so no A1 database of r14 exists. In r12, sign-off's
-  frozen check counted every new or moved mcon as an li1 change. The spare
-  outputs, which A0 leaves open, need new mcons, so that check is expected
-  to fail on A1 even where li1 itself is unchanged. It has not run on an
-  A1 of r14, and no pending row stands for it. `make signoff` therefore
-  fails in its A1 part, after the A0 part passes.
-* The hand-off views of A1 (`make handoff-a1`) are not for integration
-  until A1 is signed off.
+* Respin A1 is not signed off (run r14a1 on r14's final database, commit
+  27dbc72, `runs/r14_a1_eco.rst`). The ECO stage routes with no marker in
+  three rounds, change (a) uses 15 spare gates and change (b) 28, and the
+  layer comparison finds differences only on mcon, met1 to met4 and their
+  vias. Its sign-off passes setup and hold at every corner, equivalence
+  with the resynthesized patched RTL, the RTL comparison, routing, DRC,
+  LVS and the IR drop, and fails on three items, each in `signoff/pending`:
+  6 pins over the slew limit at ss (worst 0.7835 ns against 0.75 ns, on a
+  repeater segment of change (a) and on a rerouted residual bit), the
+  `resets` run on the A1 netlist with change (a), which the resynthesized
+  netlist and the (b)-alone netlist pass and whose cause is not found, and
+  the frozen check.
+* The frozen check is a fault of `signoff` for this respin: it counts every
+  mcon that A1 adds as a li1 change (125), because an mcon via has li1 as
+  its bottom layer, so no [frozen] table can keep li1 while mcon changes.
+  `make a1-layers`, the project's layer comparison of the two GDS, stands
+  in and finds no li1 difference.
+* The (b)-alone build (`A1_CHANGES=b`, run r14a1) routes with no marker,
+  uses 28 spare gates, passes the layer comparison, equivalence, setup,
+  hold and slew, and its routing check finds one met1 spacing
+  (`net143` against `u_mac.res_i0[1]`) that the router's own report did
+  not show.
+* The hand-off views of A1 (`make handoff-a1`), built from run r14a1's
+  database, are not for integration until A1 is signed off.
+* `make signoff` therefore fails in its A1 part, after the A0 part passes,
+  and release 1.0 is not made.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
