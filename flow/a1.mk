@@ -1,8 +1,8 @@
 # Respin A1 sources
 
 # The frozen A0 sources stay as they are. A1 is their copy in build/a1/src with
-# the patches of eco/ applied, one per change: a1a (gain-step flag stops the
-# commit) and a1b (residuals saturate at -32767).
+# the patches of eco/ applied: a1_testbench for every build, then one per change,
+# a1a (gain-step flag stops the commit) and a1b (residuals saturate at -32767).
 A1_CHANGES ?= a b
 A1_SRC ?= build/a1/src
 A1_DESIGN ?= build/a1/design.json
@@ -17,7 +17,7 @@ a1-rtl:
 	mkdir -p $(A1_SRC)/tests
 	cp -r rtl tb model design.json $(A1_SRC)/
 	cp -r tests/cases $(A1_SRC)/tests/
-	@for change in $(A1_CHANGES); do \
+	@for change in "" $(A1_CHANGES); do \
 	  for file in eco/a1$${change}_*.patch; do \
 	    echo "a1-rtl: applying $$file"; \
 	    patch -d $(A1_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$file || exit 1; \
