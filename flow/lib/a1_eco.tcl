@@ -139,16 +139,22 @@ proc nearest_spare {master point site} {
     return $best
 }
 
-# Take that spare for a change
+# Take a spare for a change
 set used_spares [dict create]
+proc claim_spare {change inst} {
+    global idle_spares used_spares
+    set master [[$inst getMaster] getName]
+    dict set idle_spares $master [lsearch -all -inline -not -exact [dict get $idle_spares $master] $inst]
+    dict lappend used_spares $change [$inst getName]
+}
+
 proc take_spare {change master point site} {
-    global idle_spares used_spares a1_spare_reach
+    global a1_spare_reach
     set best [nearest_spare $master $point $site]
     if {$best eq ""} {
         error "change ($change): no idle $master within $a1_spare_reach um of the site"
     }
-    dict set idle_spares $master [lsearch -all -inline -not -exact [dict get $idle_spares $master] $best]
-    dict lappend used_spares $change [$best getName]
+    claim_spare $change $best
     stage_log [format "change (%s): %-14s %-26s %6.1f um from its logic, %6.1f um from the site" \
         $change [$best getName] $master [um [distance $best $point]] [um [distance $best $site]]]
     return $best
@@ -190,27 +196,96 @@ proc new_net {change name} {
     return $net
 }
 
-# Repeat a net towards a point through an even number of spare inverters, one at least every span
-# The spares are size 1, so a long net needs them to keep its slew and load within the limits.
+# Find the fewest hops from the first node to the last through an even number of inverters, none over a limit
+# The result lists the nodes before the last, and is empty where no chain of at most that many inverters exists.
+proc shortest_chain {hops count limit most} {
+    upvar $hops hop
+    set last [expr {$count - 1}]
+    set reached [dict create 0,0 {}]
+    set frontier [list [list 0 0]]
+    for {set step 1} {$step <= $most + 1} {incr step} {
+        set next {}
+        foreach state $frontier {
+            lassign $state node parity
+            for {set other 1} {$other < $count} {incr other} {
+                if {$hop($node,$other) > $limit} {
+                    continue
+                }
+                if {$other == $last} {
+                    if {$parity == 0} {
+                        return [concat [dict get $reached $node,$parity] $node]
+                    }
+                    continue
+                }
+                set key $other,[expr {1 - $parity}]
+                if {![dict exists $reached $key]} {
+                    dict set reached $key [concat [dict get $reached $node,$parity] $node]
+                    lappend next [list $other [expr {1 - $parity}]]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return {}
+}
+
+# Repeat a net towards a point through the fewest spare inverters, an even number, with no hop over the span
+# Of the chains with that many inverters, the one whose longest hop is shortest is taken. Every further
+# inverter adds a net to route among A0's held wires.
 proc repeat_towards {change net from to name} {
-    global a1_repeater_span
+    global idle_spares a1_repeater_span a1_repeater_limit
+
+    # List the idle inverters in the box of both ends, widened by a span
     lassign $from from_x from_y
     lassign $to to_x to_y
-    set length [um [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
-    set count [expr {int(ceil($length / $a1_repeater_span)) - 1}]
-    if {$count % 2} {
-        incr count
+    set margin [dbu $a1_repeater_span]
+    set nodes [list {} $from]
+    foreach inst [dict get $idle_spares sky130_fd_sc_hd__inv_1] {
+        lassign [inst_center $inst] x y
+        if {$x >= min($from_x, $to_x) - $margin && $x <= max($from_x, $to_x) + $margin
+                && $y >= min($from_y, $to_y) - $margin && $y <= max($from_y, $to_y) + $margin} {
+            lappend nodes $inst [list $x $y]
+        }
     }
-    for {set index 1} {$index <= $count} {incr index} {
-        set fraction [expr {double($index) / ($count + 1)}]
-        set point [list [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
-            [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
-        set repeater [take_spare $change sky130_fd_sc_hd__inv_1 $point $point]
+    lappend nodes {} $to
+    set count [expr {[llength $nodes] / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $nodes [expr {2 * $index + 1}]] x y
+        for {set other 0} {$other < $count} {incr other} {
+            lassign [lindex $nodes [expr {2 * $other + 1}]] other_x other_y
+            set hop($index,$other) [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        }
+    }
+
+    # Find the fewest inverters within the span, then the shortest longest hop with no more of them
+    set path [shortest_chain hop $count [dbu $a1_repeater_span] $a1_repeater_limit]
+    if {$path eq ""} {
+        error "change ($change): no chain of at most $a1_repeater_limit idle inverters with hops within $a1_repeater_span um"
+    }
+    set fewest [expr {[llength $path] - 1}]
+    for {set span 50.0} {$span < $a1_repeater_span} {set span [expr {$span + 5.0}]} {
+        set shorter [shortest_chain hop $count [dbu $span] $fewest]
+        if {$shorter ne ""} {
+            set path $shorter
+            break
+        }
+    }
+
+    # Take the inverters of the chain in order
+    lappend path [expr {$count - 1}]
+    set index 0
+    foreach node [lrange $path 1 end-1] previous [lrange $path 0 end-2] {
+        incr index
+        set repeater [lindex $nodes [expr {2 * $node}]]
+        claim_spare $change $repeater
+        stage_log [format "change (%s): %-14s %-26s %6.1f um from the last, %s %d of %d" $change [$repeater getName] \
+            sky130_fd_sc_hd__inv_1 [um $hop($previous,$node)] $name $index [expr {[llength $path] - 2}]]
         set next [new_net $change ${name}_$index]
         connect_pin $repeater A $net
         connect_pin $repeater Y $next
         set net $next
     }
+    stage_log [format "change (%s): %s ends %.1f um from its gate" $change $name [um $hop([lindex $path end-1],[expr {$count - 1}])]]
     return $net
 }
 
@@ -229,8 +304,12 @@ proc change_a {} {
     stage_log [format "change (a): site at (%.1f, %.1f) um, the input of %s" \
         [um [lindex $site 0]] [um [lindex $site 1]] [$cancelled getName]]
 
-    # Select the running branch's gain-step flag, inverted
+    # Take the select and the mask at the site, ahead of the repeaters that might use the spares there
     set select [take_spare a sky130_fd_sc_hd__mux2i_1 $site $site]
+    set mask [take_spare a sky130_fd_sc_hd__nand2_1 $site $site]
+    set invert [take_spare a sky130_fd_sc_hd__inv_1 $site $site]
+
+    # Select the running branch's gain-step flag, inverted
     set select_point [inst_center $select]
     set no_step [new_net a no_gain_step]
     foreach flag $flags pin {A0 A1} index {0 1} {
@@ -241,12 +320,10 @@ proc change_a {} {
     connect_pin $select Y $no_step
 
     # Mask the residual flag with it
-    set mask [take_spare a sky130_fd_sc_hd__nand2_1 $site $site]
     set masked_n [new_net a cancelled_masked_n]
     connect_pin $mask A $cancelled_input
     connect_pin $mask B $no_step
     connect_pin $mask Y $masked_n
-    set invert [take_spare a sky130_fd_sc_hd__inv_1 $site $site]
     set masked [new_net a cancelled_masked]
     connect_pin $invert A $masked_n
     connect_pin $invert Y $masked
@@ -255,7 +332,7 @@ proc change_a {} {
 
 # Change (b): a residual output never reads -32,768
 # Bit 0 of the output goes high when the register holds 0x8000: four nor4 find bits 1 to 14 low
-# (two inputs of the last stay tied low), an and4 joins them, an a21oi takes bit 15 and bit 0, and an
+# (two of their inputs stay tied low), an and4 joins them, an a21oi takes bit 15 and bit 0, and an
 # inv restores the polarity ahead of the output buffer. The register itself and its scan path stay.
 proc residual_bits {port} {
     set bits {}
@@ -269,36 +346,113 @@ proc residual_bits {port} {
     return $bits
 }
 
+# Drive strength of a cell from the size in its master name
+proc drive_strength {inst} {
+    if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> size]} {
+        error "no size in [[$inst getMaster] getName]"
+    }
+    return $size
+}
+
+# Put each bit on the nor4 of a group that adds the least weighed wire, nearest pairs first, four bits per nor4
+proc assign_bits {group weights sinks} {
+    set pairs {}
+    foreach member $group {
+        set centre [inst_center $member]
+        dict for {bit weight} $weights {
+            set nearest Inf
+            foreach sink [dict get $sinks $bit] {
+                set nearest [expr {min($nearest, abs([lindex $sink 0] - [lindex $centre 0])
+                    + abs([lindex $sink 1] - [lindex $centre 1]))}]
+            }
+            lappend pairs [list $bit $member [expr {$weight * [um $nearest]}]]
+        }
+    }
+    set assignment [dict create]
+    foreach member $group {
+        dict set assignment $member {}
+    }
+    set placed [dict create]
+    set cost 0.0
+    foreach pair [lsort -real -index 2 $pairs] {
+        lassign $pair bit member pair_cost
+        if {[dict exists $placed $bit] || [llength [dict get $assignment $member]] == 4} {
+            continue
+        }
+        dict lappend assignment $member $bit
+        dict set placed $bit 1
+        set cost [expr {$cost + $pair_cost}]
+    }
+    return [list $cost $assignment]
+}
+
 proc change_b_output {port site} {
-    global a1_nor4_reach idle_spares
+    global a1_nor4_reach a1_spare_reach idle_spares
     set bits [residual_bits $port]
     set point [centre_of [lmap net $bits {driver_inst $net}]]
     stage_log [format "change (b): %s registers at (%.1f, %.1f) um" $port [um [lindex $point 0]] [um [lindex $point 1]]]
 
-    # Find bits 1 to 14 low in the four idle nor4 that stand closest together near the registers
-    # Their outputs then stay short, and the registers drive the longer wires.
-    set cluster_point $point
-    set best_spread Inf
-    set candidates [lsort -real -index 1 [lmap inst [dict get $idle_spares sky130_fd_sc_hd__nor4_1] {
-        list $inst [distance $inst $point]}]]
-    foreach candidate [lrange $candidates 0 11] {
-        set centre [inst_center [lindex $candidate 0]]
-        set spread [lindex [lsort -real [lmap other [lrange $candidates 0 11] {distance [lindex $other 0] $centre}]] 3]
-        if {$spread < $best_spread} {
-            set best_spread $spread
-            set cluster_point $centre
+    # Weigh each bit's net by its driver, since a size-1 register reaches its slew limit at ss with far less wire
+    foreach bit {1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
+        set net [lindex $bits $bit]
+        set weight($bit) [expr {1.0 / [drive_strength [driver_inst $net]]}]
+        set sinks($bit) [lmap iterm [$net getITerms] {inst_center [$iterm getInst]}]
+    }
+
+    # Find bits 1 to 14 low in four idle nor4 that stand within reach of one another near the registers
+    # Each group of four is scored by the wire that it adds to the bit nets, weighed by their drivers, with
+    # every bit on the nearest nor4 that still has a free input.
+    set candidates {}
+    foreach inst [dict get $idle_spares sky130_fd_sc_hd__nor4_1] {
+        if {[um [distance $inst $site]] <= $a1_spare_reach} {
+            lappend candidates [list $inst [distance $inst $point]]
         }
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 15]
+    set best_cost Inf
+    foreach candidate $candidates {
+        set centre [inst_center [lindex $candidate 0]]
+        set group [lrange [lsort -real -index 1 [lmap other $candidates {
+            list [lindex $other 0] [distance [lindex $other 0] $centre]}]] 0 3]
+        if {[um [lindex $group end 1]] > $a1_nor4_reach} {
+            continue
+        }
+        set group [lmap member $group {lindex $member 0}]
+        lassign [assign_bits $group [array get weight] [array get sinks]] cost assignment
+
+        # Prefer a group with an idle and4 within reach of all four, which saves two gates
+        set join [nearest_spare sky130_fd_sc_hd__and4_1 [centre_of $group] $site]
+        set farthest [expr {$join eq "" ? Inf : 0}]
+        foreach member [expr {$join eq "" ? {} : $group}] {
+            set farthest [expr {max($farthest, [um [distance $member [inst_center $join]]])}]
+        }
+        if {$farthest > $a1_nor4_reach} {
+            set cost [expr {$cost + 1000.0}]
+        }
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_group $group
+            set best_assignment $assignment
+        }
+    }
+    if {$best_cost == Inf} {
+        error "change (b): no four idle nor4 within $a1_nor4_reach um of one another near the $port registers"
     }
     set low_nets {}
     set detects {}
-    foreach group {{1 2 3 4} {5 6 7 8} {9 10 11 12} {13 14}} {
-        set detect [take_spare b sky130_fd_sc_hd__nor4_1 $cluster_point $site]
-        foreach bit $group pin {A B C D} {
+    foreach member $best_group {
+        set detect [take_spare b sky130_fd_sc_hd__nor4_1 [inst_center $member] $site]
+        if {$detect ne $member} {
+            error "change (b): took [$detect getName] in place of [$member getName]"
+        }
+        set group_bits [dict get $best_assignment $member]
+        foreach bit $group_bits pin {A B C D} {
             if {$bit ne ""} {
                 connect_pin $detect $pin [lindex $bits $bit]
             }
         }
-        set net [new_net b ${port}_low_[lindex $group 0]]
+        stage_log "change (b): [$detect getName] takes $port bits [join $group_bits {, }]"
+        set net [new_net b ${port}_low_[lindex $group_bits 0]]
         connect_pin $detect Y $net
         lappend low_nets $net
         lappend detects $detect
@@ -364,7 +518,8 @@ proc instances {} {
 set before [instances]
 
 # Make the changes, each one step
-foreach change $a1_changes {
+# Change (b) goes first, so that it takes the same spares whether or not (a) is built.
+foreach change [lsort -decreasing $a1_changes] {
     switch $change {
         a { change_a }
         b {

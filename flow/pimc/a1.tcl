@@ -25,7 +25,11 @@ set a1_gate_limit 30
 # The pins of spare_437_3 lie beside a met1 wire of the clock leaf clknet_leaf_252_clk_regs, and four routing
 # rounds on r14 left markers there every time.
 set a1_avoided_spares {spare_437_3}
-# A size-1 spare inverter drives about 150 um of routed wire within the slew limit at ss.
-set a1_repeater_span 150.0
+# A size-1 spare inverter drives about 200 um of wire within the slew limit at ss. r14a1 read 0.78 ns after a
+# hop of 249 um. The spare groups stand about 95 um apart in a column, so a shorter span doubles the hops
+# and the nets to route: 100 um hops gave 144 nets that left 19 markers after three routing rounds (r14a1b).
+set a1_repeater_span 200.0
+# Two chains of 12 leave room for the select, the mask and its inverter within 30 gates.
+set a1_repeater_limit 12
 # A size-1 nor4 drives about 30 um of routed wire within the slew limit at ss.
 set a1_nor4_reach 30.0
