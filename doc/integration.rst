@@ -13,7 +13,10 @@ specification*.
 Revision A0 is signed off. Unless a table names another run, the figures
 here come from run r14 (``runs/r14_make_signoff.rst``), one ``make
 signoff`` from a clean checkout whose sign-off gave SIGNOFF PASS in both
-modes at every corner. A1 is not signed off yet.
+modes at every corner. A1 is not signed off. Its sign-off (run r14a1c,
+``runs/r14_a1_closure.rst``) passes every check but the frozen check's count
+of li1 changes, which counts the mcons that A1 must add and is a fault of
+that check, so it ends in SIGNOFF OPEN.
 
 Outline
 -------
@@ -432,9 +435,9 @@ to the function, each from spare gates that A0 already holds:
        own sample would commit. ``UPDATES0`` and ``UPDATES1`` count only
        committed updates.
      - ``eco/a1a_gain_step.patch``
-     - 15 (a ``mux2i``, a ``nand2`` and an inverter at the residual flag's
-       register, and six inverters that repeat each branch's flag from the
-       RX side)
+     - 13 (a ``mux2i``, a ``nand2`` and an inverter at the residual flag's
+       register, and four and six inverters that repeat the two branches'
+       flags from the RX side)
    * - \(b)
      - Residuals saturate at -32,767 and +32,767, so 0x8000 never appears on
        ``res_i0`` to ``res_q1``.
@@ -448,9 +451,9 @@ A1 is held to the same limits as A0. Change (b) adds gates between the
 residual registers and the ``res_*`` pins. The dry run of r9, on placement
 parasitics, estimated the slack of that output path at 3.716 ns with the
 change against 5.393 ns without it, inside the same 5.7 ns output budget.
-On the routed A1 of run r14a1 the flow's timing report, on its own
+On the routed A1 of run r14a1c the flow's timing report, on its own
 extraction, puts the worst path through change (b)'s gates at +4.115 ns at
-ss, and sign-off finds no setup miss at any corner.
+ss, and sign-off finds no setup, hold or slew miss at any corner.
 *Boaster-PIMC interface*, section Revision A1, gives the port behaviour of
 both changes.
 
@@ -560,14 +563,11 @@ The netlist without supply pins also holds the filler and tap cells, which a
 timer without their Liberty reads as empty boxes.
 
 For A1, ``make a1-rtl`` copies the sources to ``build/a1/src`` and applies
-both patches (``A1_CHANGES=a`` or ``A1_CHANGES=b`` applies one), and
-``make a1-cases`` writes the A1 test cases. ``make a1`` runs the A1 ECO
-stage on A0's final database and writes its database, netlist, DEF, SPEF
-and GDS. A1 is not signed off (run r14a1, ``runs/r14_a1_eco.rst``), so
-its views are not ready for integration. On r14's final database its
-sign-off passes setup and hold at every corner and fails on 6 pins over
-the slew limit at ss (worst 0.7835 ns against 0.75 ns), on one gate-level
-run of change (a) and on the frozen check's count of new mcons.
-``make handoff-a1`` built A1's views from that database. Read back in
-OpenSTA as above (netlist, ``func`` SDC and SPEF), they give a worst setup
-slack of +0.30 ns at ss and a worst hold slack of +0.01 ns at ff.
+the testbench correction and both patches (``A1_CHANGES=a`` or
+``A1_CHANGES=b`` applies one change), and ``make a1-cases`` writes the A1
+test cases. ``make a1`` runs the A1 ECO stage on A0's final database and
+writes its database, netlist, DEF, SPEF and GDS. ``make handoff-a1`` built
+A1's views from the database of run r14a1c, whose sign-off has only the
+frozen check's li1 count open. Read back in OpenSTA as above (netlist,
+``func`` SDC and SPEF), they give a worst setup slack of +0.298 ns at ss and
+a worst hold slack of +0.010 ns at ff.

@@ -635,23 +635,39 @@ Building A1
 
 The A0 RTL and testbench stay as frozen. Each change is a patch in ``eco/``
 against the repository root, which changes the RTL, the testbench and the
-runs in ``design.json``:
+runs in ``design.json``. A third patch corrects the testbench for every A1
+build:
 
-=============================  ======  ==================================================
-patch                          change  RTL
-=============================  ======  ==================================================
-``eco/a1a_gain_step.patch``    (a)     ``res_cancelled`` in ``pimc_mac`` cleared when the
-                                       sample's flag for the running update's branch
-                                       is set
-``eco/a1b_saturate.patch``     (b)     bit 0 of each residual output set in ``pimc``
-                                       when its register holds 0x8000
-=============================  ======  ==================================================
+================================  ======  ==================================================
+patch                             change  content
+================================  ======  ==================================================
+``eco/a1_testbench.patch``        all     the ``resets`` run reads ``UPDATES0`` for its
+                                          unchanged check only after an update that
+                                          committed before the AXI reset has ended
+``eco/a1a_gain_step.patch``       (a)     ``res_cancelled`` in ``pimc_mac`` cleared when the
+                                          sample's flag for the running update's branch
+                                          is set
+``eco/a1b_saturate.patch``        (b)     bit 0 of each residual output set in ``pimc``
+                                          when its register holds 0x8000
+================================  ======  ==================================================
 
-``make a1-rtl`` copies the sources to ``build/a1/src``, applies both patches
-and writes ``build/a1/design.json``, the A1 design file, whose paths name the
-copy. ``make a1-rtl A1_CHANGES=b`` applies change (b) alone, and
-``A1_CHANGES=a`` change (a) alone. Either patch applies on A0 alone, and both
-apply in either order.
+``make a1-rtl`` copies the sources to ``build/a1/src``, applies the testbench
+patch and both change patches and writes ``build/a1/design.json``, the A1
+design file, whose paths name the copy. ``make a1-rtl A1_CHANGES=b`` applies
+change (b) alone, and ``A1_CHANGES=a`` change (a) alone. Either change patch
+applies on A0 alone, and both apply in either order.
+
+The testbench patch mends a fault of the A0 ``resets`` run. A measurement
+update that committed before the AXI reset cleared ``adapt_en0`` runs to its
+end, up to NE+N+31 cycles after its start, and ``UPDATES0`` counts it there.
+The A0 run took the count right after the reset and required it to stay
+for 400 cycles, so it fails whenever an update commits in the last cycles
+before the reset. The A1 netlist met that case (commit one cycle before the
+reset, count 3 to 4 at cycle 4556 from seed 1). The patched run takes the
+count after that time, allows it to have grown by at most one since the
+reset, and then requires it to stay. The A0 testbench is frozen, so its run
+keeps the fault, and it passed in every A0 sign-off only because no update
+committed in that window.
 
 The A1 layout is built by ``make a1`` from A0's final database in four
 steps. The connection step (``flow/lib/a1_eco.tcl``) takes the spare gates
@@ -676,12 +692,22 @@ reads it back and writes the A1 database, DEF, netlists, SDC, LEF and SPEF.
 Change (a) masks the input of the ``res_cancelled`` register, which sits in
 the engine's part of the die, with the flags one stage ahead of it
 (``diff_gain``), whose registers sit by the RX pins about 850 um away. Each
-flag reaches the mask through an even number of spare inverters, at least
-one every 150 um, because a size-1 spare can't drive that distance within
-the slew limit. The path has a full cycle, whereas the A0 commit gate,
-where the flag could also be applied, leaves too little of the cycle for
-the flag to cross the die. Change (b) uses seven gates per output beside the
-residual registers.
+flag reaches the mask through an even number of spare inverters, because a
+size-1 spare can't drive that distance within the slew limit. The chain
+takes the fewest idle inverters with no hop over 200 um, and of those
+chains the one whose longest hop is shortest. The spare groups stand about
+95 um apart along the column, so a hop passes every other group. A span of
+150 um gives hops of about 100 um and twice the nets to route, which left
+the routing step with markers (run r14a1b). The path has a full cycle, whereas the A0 commit gate, where the flag could also
+be applied, leaves too little of the cycle for the flag to cross the die.
+
+Change (b) uses seven gates per output beside the residual registers. Each
+group of four nor4 near an output's registers is scored by the wire that it
+adds to the bit nets, each weighed by the inverse of its register's drive
+strength, with every bit placed on the nearest nor4 that still has a free
+input. The best group with an idle and4 within 30 um of all four is taken.
+Change (b) takes its spares before change (a), so that a build of (b) alone
+uses the same gates.
 
 The reference model takes the changes as an option (``changes="ab"`` in
 ``pimc_model.Pimc``, ``--changes ab`` on its command line), and A0 remains

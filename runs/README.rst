@@ -10,77 +10,89 @@ global and detailed routing. Area is the standard-cell area after the last
 stage reached, without taps, with the utilization as the floorplan defines
 it (cells and macros over the core less the keep-out and its halo).
 
-=====  ==========  =====================  ========  =========  ======  ========  =====  ==================
-run    date        stage reached          WNS (ns)  TNS (ns)   hold    overflow  DRC    cell area (um2)
-=====  ==========  =====================  ========  =========  ======  ========  =====  ==================
-r1     2026-12-22  global placement,      ..        ..         ..                        992,451 (synthesis)
-                   stopped at 46 min
-r2     2026-12-22  placement,             ..        ..         ..                        1,000,168
-                   repair stopped at
-                   75 min
-r3     2026-12-23  detailed placement     -11.235   -2,941.39  +0.064                    1,210,808 (49.9%)
-r4     2026-12-23  detailed placement     -11.491   -2,766.55  +0.064                    1,210,672 (49.8%)
-r5     2026-12-23  detailed placement     -11.479   -2,745.37  +0.064                    1,214,301 (49.9%)
-r6     2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
-r7     2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
-r8     2026-12-23  clock tree trials on   ..        ..         ..                        ..
-                   r7's placement
-r9     2026-12-23  placement              +1.512    0          +0.061                    1,159,163 (50.3%)
-r9     2026-12-23  clock tree             0.000     0          +0.048                    1,236,072 (51.7%)
-r9     2026-12-23  global route           +0.036    0          -0.009  0                 1,259,325 (52.1%)
-r9     2026-12-23  detailed route,        ..        ..         ..                        ..
-                   unfinished at 2 h
-r10    2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
-r10    2026-12-23  clock tree             +0.219    0          +0.038                    1,239,279 (51.8%)
-r10    2026-12-23  global route           -0.149    -0.28      +0.049  0                 1,262,691 (52.2%)
-r10    2026-12-23  GDS, sign-off run      -0.199    -0.22      +0.006  0         0, 0    1,263,787 (52.2%)
-r11a   2026-12-23  placement              +0.088    0          +0.125                    1,158,195 (50.3%)
-r11a   2026-12-23  clock tree,            -2.053    -2.05      +0.046                    1,235,746 (51.7%)
-                   stopped
-r11    2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
-r11    2026-12-23  clock tree             +0.219    0          +0.038                    1,239,279 (51.8%)
-r11    2026-12-23  global route           -0.149    -0.28      +0.049  0                 1,262,691 (52.2%)
-r11    2026-12-23  GDS, make signoff      -0.274    -0.30      +0.005  0         0, ..   1,263,567 (52.2%)
-r12a   2026-12-23  clock tree trial on    +0.322    0          +0.047                    1,236,611 (51.7%)
-                   r11's placement
-r12    2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
-r12    2026-12-23  clock tree             +0.322    0          +0.047                    1,236,611 (51.7%)
-r12    2026-12-23  global route           +0.027    0          +0.050  0                 1,260,729 (52.2%)
-r12    2026-12-23  GDS, make signoff      +0.026    0          -0.039  0         0, 0    1,261,853 (52.2%)
-r12e   2026-12-23  routed repair and      -0.498    -3.32      +0.021  0         0, 0    1,266,342 (52.3%)
-                   antenna stages on
-                   r12's route, GDS,
-                   sign-off
-r13a   2026-12-23  clock tree trial on    +0.318    0          +0.050                    1,240,896 (51.8%)
-                   r12's placement
-r13t   2026-12-24  clock tree trials T0   +0.080    0          +0.042                    1,240,612 (51.8%)
-                   to T6 on 99e4587's
-                   placement (T0 shown)
-r13    2026-12-24  placement              +0.431    0          +0.125                    1,192,645 (50.9%)
-r13    2026-12-24  clock tree             +0.005    0          +0.041                    1,275,741 (52.4%)
-r13    2026-12-24  global route           -0.299    -2.25      +0.050  0                 1,300,824 (52.9%)
-r13    2026-12-24  GDS with the routed   +0.297    0          +0.009  0         0, 0    1,303,521 (53.0%)
-                   repair and antenna
-                   stages, make signoff
-r12a1  2026-12-24  A1 stage on r12's      ..        ..         ..              0, ..   ..
-                   database
-r14    2026-12-24  placement              +0.431    0          +0.125                    1,192,645 (50.9%)
-r14    2026-12-24  clock tree             +0.005    0          +0.041                    1,275,741 (52.4%)
-r14    2026-12-24  global route           -0.299    -2.25      +0.050  0                 1,300,824 (52.9%)
-r14    2026-12-24  GDS, one make          +0.297    0          +0.009  0         0, 0    1,303,521 (53.0%)
-                   signoff, SIGNOFF PASS
-r14a1  2026-12-24  A1 stage trials on     ..        ..         ..                        ..
-                   r14's databases
-r14a1  2026-12-24  A1 on r14's final      +0.298    0          +0.009  0         0, 0    1,303,521 (53.0%)
-                   database, both
-                   changes, sign-off
-=====  ==========  =====================  ========  =========  ======  ========  =====  ==================
+======  ==========  =====================  ========  =========  ======  ========  =====  ==================
+run     date        stage reached          WNS (ns)  TNS (ns)   hold    overflow  DRC    cell area (um2)
+======  ==========  =====================  ========  =========  ======  ========  =====  ==================
+r1      2026-12-22  global placement,      ..        ..         ..                        992,451 (synthesis)
+                    stopped at 46 min
+r2      2026-12-22  placement,             ..        ..         ..                        1,000,168
+                    repair stopped at
+                    75 min
+r3      2026-12-23  detailed placement     -11.235   -2,941.39  +0.064                    1,210,808 (49.9%)
+r4      2026-12-23  detailed placement     -11.491   -2,766.55  +0.064                    1,210,672 (49.8%)
+r5      2026-12-23  detailed placement     -11.479   -2,745.37  +0.064                    1,214,301 (49.9%)
+r6      2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
+r7      2026-12-23  detailed placement     -11.712   -2,483.41  +0.064                    1,234,453 (50.3%)
+r8      2026-12-23  clock tree trials on   ..        ..         ..                        ..
+                    r7's placement
+r9      2026-12-23  placement              +1.512    0          +0.061                    1,159,163 (50.3%)
+r9      2026-12-23  clock tree             0.000     0          +0.048                    1,236,072 (51.7%)
+r9      2026-12-23  global route           +0.036    0          -0.009  0                 1,259,325 (52.1%)
+r9      2026-12-23  detailed route,        ..        ..         ..                        ..
+                    unfinished at 2 h
+r10     2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
+r10     2026-12-23  clock tree             +0.219    0          +0.038                    1,239,279 (51.8%)
+r10     2026-12-23  global route           -0.149    -0.28      +0.049  0                 1,262,691 (52.2%)
+r10     2026-12-23  GDS, sign-off run      -0.199    -0.22      +0.006  0         0, 0    1,263,787 (52.2%)
+r11a    2026-12-23  placement              +0.088    0          +0.125                    1,158,195 (50.3%)
+r11a    2026-12-23  clock tree,            -2.053    -2.05      +0.046                    1,235,746 (51.7%)
+                    stopped
+r11     2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
+r11     2026-12-23  clock tree             +0.219    0          +0.038                    1,239,279 (51.8%)
+r11     2026-12-23  global route           -0.149    -0.28      +0.049  0                 1,262,691 (52.2%)
+r11     2026-12-23  GDS, make signoff      -0.274    -0.30      +0.005  0         0, ..   1,263,567 (52.2%)
+r12a    2026-12-23  clock tree trial on    +0.322    0          +0.047                    1,236,611 (51.7%)
+                    r11's placement
+r12     2026-12-23  placement              +1.512    0          +0.125                    1,161,084 (50.3%)
+r12     2026-12-23  clock tree             +0.322    0          +0.047                    1,236,611 (51.7%)
+r12     2026-12-23  global route           +0.027    0          +0.050  0                 1,260,729 (52.2%)
+r12     2026-12-23  GDS, make signoff      +0.026    0          -0.039  0         0, 0    1,261,853 (52.2%)
+r12e    2026-12-23  routed repair and      -0.498    -3.32      +0.021  0         0, 0    1,266,342 (52.3%)
+                    antenna stages on
+                    r12's route, GDS,
+                    sign-off
+r13a    2026-12-23  clock tree trial on    +0.318    0          +0.050                    1,240,896 (51.8%)
+                    r12's placement
+r13t    2026-12-24  clock tree trials T0   +0.080    0          +0.042                    1,240,612 (51.8%)
+                    to T6 on 99e4587's
+                    placement (T0 shown)
+r13     2026-12-24  placement              +0.431    0          +0.125                    1,192,645 (50.9%)
+r13     2026-12-24  clock tree             +0.005    0          +0.041                    1,275,741 (52.4%)
+r13     2026-12-24  global route           -0.299    -2.25      +0.050  0                 1,300,824 (52.9%)
+r13     2026-12-24  GDS with the routed    +0.297    0          +0.009  0         0, 0    1,303,521 (53.0%)
+                    repair and antenna
+                    stages, make signoff
+r12a1   2026-12-24  A1 stage on r12's      ..        ..         ..                0, ..  ..
+                    database
+r14     2026-12-24  placement              +0.431    0          +0.125                    1,192,645 (50.9%)
+r14     2026-12-24  clock tree             +0.005    0          +0.041                    1,275,741 (52.4%)
+r14     2026-12-24  global route           -0.299    -2.25      +0.050  0                 1,300,824 (52.9%)
+r14     2026-12-24  GDS, one make          +0.297    0          +0.009  0         0, 0    1,303,521 (53.0%)
+                    signoff, SIGNOFF PASS
+r14a1   2026-12-24  A1 stage trials on     ..        ..         ..                        ..
+                    r14's databases
+r14a1   2026-12-24  A1 on r14's final      +0.298    0          +0.009  0         0, 0    1,303,521 (53.0%)
+                    database, both
+                    changes, sign-off
+r14a1b  2026-12-25  A1 on r14's final      ..        ..         ..                19     ..
+                    database, 100 um
+                    repeater hops,
+                    stopped at routing
+                    round 4
+r14a1c  2026-12-25  A1 on r14's final      +0.298    0          +0.010  0         0, 0    1,303,521 (53.0%)
+                    database, both
+                    changes, sign-off
+                    OPEN
+r14a1d  2026-12-25  A1 on r14's final      +0.297    0          +0.010  0         0, 0    1,303,521 (53.0%)
+                    database, (b) alone,
+                    sign-off
+======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last rows of r10, r11,
-r12, r12e, r13, r14 and r14a1 hold sign-off's figures on its own extraction, and their
+r12, r12e, r13, r14, r14a1, r14a1c and r14a1d hold sign-off's figures on its own extraction, and their
 DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
@@ -141,6 +153,10 @@ Records:
   mcons that li1 needs kept, change (a) moved to the residual flag's
   register, and the A1 sign-off on r14's final database (27 checks pass,
   slew, one gate-level run and the frozen check fail).
+* ``r14_a1_closure.rst``: the testbench fault behind A1's ``resets`` miss,
+  repeater chains of change (a) by the fewest inverters within 200 um,
+  weighed bit assignment for change (b), and A1's sign-off with only the
+  frozen check's li1 count open.
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree

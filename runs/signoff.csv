@@ -25,11 +25,11 @@ pimc_a1,core_area_um2,5.35934e+06
 pimc_a1,die_area_um2,5.55425e+06
 pimc_a1,excepted_endpoints,0
 pimc_a1,exceptions,4
-pimc_a1,hold_slack_ns,0.009359
+pimc_a1,hold_slack_ns,0.010151
 pimc_a1,period_ns,12.7
-pimc_a1,power_mw,182.381
-pimc_a1,setup_slack_ns,0.298199
+pimc_a1,power_mw,182.379
+pimc_a1,setup_slack_ns,0.298243
 pimc_a1,synth_cells,149507
 pimc_a1,timed_endpoints,54220
 pimc_a1,update_latency_per_weight_squared,1.03125
-pimc_a1,wire_length_um,6.17519e+06
+pimc_a1,wire_length_um,6.17464e+06

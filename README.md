@@ -17,13 +17,13 @@ commit ea810ae (run r14, `runs/r14_make_signoff.rst`) built every stage to
 GDS and gave SIGNOFF PASS for `pimc` in both modes at every corner, and the
 project's own checks passed on its final database. The RTL is frozen at
 commit 33b9d40, with one change since (de4cb2c), and the die is
-2,788.28 x 1,992.00 um (5,554,253.76 um2). Respin A1 is not signed off. Its ECO stage, on r14's final database,
-routes with no marker, uses 15 and 28 spare gates and changes no layer
-but mcon, met1 to met4 and their vias in the GDS. Its sign-off (run
-r14a1, commit 27dbc72, `runs/r14_a1_eco.rst`) still fails on 6 pins over
-the slew limit at ss (worst 0.7835 ns against 0.75), on one gate-level
-run of change (a), and on the frozen check, which counts every new mcon as
-a li1 change and is listed as a fault of that check.
+2,788.28 x 1,992.00 um (5,554,253.76 um2). Respin A1 is not signed off,
+because sign-off's frozen check counts every mcon that A1 adds as a li1
+change, which is listed as a fault of that check. Everything else passes.
+Its ECO stage, on r14's final database, routes with
+no marker, uses 13 and 28 spare gates and changes no layer but mcon, met1 to
+met4 and their vias in the GDS, and its sign-off (run r14a1c,
+`runs/r14_a1_closure.rst`) gives SIGNOFF OPEN with that single row open.
 
 ## Targets
 
@@ -37,7 +37,7 @@ a li1 change and is listed as a fault of that check.
 | synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,408 without buffers and ties | r14 sign-off, ea810ae |
 | die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r14, ea810ae |
 | utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r14, ea810ae |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.42% of the final cell area (454 groups, 30,801 um2), farthest row point 90.1 um; A1 uses 15 for change (a) and 28 for change (b), at most 30 each | r14 (`check_floorplan.tcl` on the final database), r14a1 (`make a1-spares`) |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.42% of the final cell area (454 groups, 30,801 um2), farthest row point 90.1 um; A1 uses 13 for change (a) and 28 for change (b), at most 30 each | r14 (`check_floorplan.tcl` on the final database), r14a1c (`make a1-spares`) |
 | static IR drop per rail | <= 3% | 0.45% (8.08 mV), static, at the workload's power, fed at both ends of every met5 strap | r14 sign-off, ea810ae |
 | clock insertion at ss | about 4 ns (plan) | `clk` mean 7.057 ns (6.511 to 7.833 ns), `axi_clk` 7.135 ns; 3.939 ns at tt, 2.629 ns at ff | r14, `make clock-report` on sign-off's extraction |
 | bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r14 sign-off, ea810ae |
@@ -104,32 +104,36 @@ Open:
   ss and ff only. Both are fits to r12's extraction and differ by up to 5%.
   The incremental global route of that stage also leaves its congestion
   report in a file with a control character for a name in the checkout.
-* Respin A1 is not signed off (run r14a1 on r14's final database, commit
-  27dbc72, `runs/r14_a1_eco.rst`). The ECO stage routes with no marker in
-  three rounds, change (a) uses 15 spare gates and change (b) 28, and the
-  layer comparison finds differences only on mcon, met1 to met4 and their
-  vias. Its sign-off passes setup and hold at every corner, equivalence
-  with the resynthesized patched RTL, the RTL comparison, routing, DRC,
-  LVS and the IR drop, and fails on three items, each in `signoff/pending`:
-  6 pins over the slew limit at ss (worst 0.7835 ns against 0.75 ns, on a
-  repeater segment of change (a) and on a rerouted residual bit), the
-  `resets` run on the A1 netlist with change (a), which the resynthesized
-  netlist and the (b)-alone netlist pass and whose cause is not found, and
-  the frozen check.
+* Respin A1 is not signed off. Run r14a1c, on r14's final database, routes
+  with no marker in three rounds, uses 13 spare gates for change (a) and 28
+  for change (b), and the layer comparison finds differences only on mcon,
+  met1 to met4 and their vias. Its sign-off passes every check but one:
+  setup and hold at every corner (+0.298 ns at ss, +0.010 ns at ff), slew
+  and capacitance, equivalence with the resynthesized patched RTL, the RTL
+  comparison, the bench, gate-level simulation, coverage, mutants, routing,
+  DRC, LVS, power and the IR drop. The scan shift and the four-state run
+  pass on its database (`runs/r14_a1_closure.rst`).
 * The frozen check is a fault of `signoff` for this respin: it counts every
-  mcon that A1 adds as a li1 change (125), because an mcon via has li1 as
+  mcon that A1 adds as a li1 change (116), because an mcon via has li1 as
   its bottom layer, so no [frozen] table can keep li1 while mcon changes.
   `make a1-layers`, the project's layer comparison of the two GDS, stands
-  in and finds no li1 difference.
-* The (b)-alone build (`A1_CHANGES=b`, run r14a1) routes with no marker,
-  uses 28 spare gates, passes the layer comparison, equivalence, setup,
-  hold and slew, and its routing check finds one met1 spacing
-  (`net143` against `u_mac.res_i0[1]`) that the router's own report did
-  not show.
-* The hand-off views of A1 (`make handoff-a1`), built from run r14a1's
-  database, are not for integration until A1 is signed off.
-* `make signoff` therefore fails in its A1 part, after the A0 part passes,
-  and release 1.0 is not made.
+  in and finds no li1 difference. This row is the only one in
+  `signoff/pending`, and sign-off of A1 ends in SIGNOFF OPEN.
+* The (b)-alone build (`A1_CHANGES=b`, run r14a1d) routes with no marker,
+  uses 28 spare gates, passes the layer comparison and passes every check
+  of its sign-off but the frozen check's li1 count (87).
+* The `resets` run of the frozen A0 testbench reads `UPDATES0` right after
+  an AXI reset and requires it to stay, which is wrong when an update
+  committed just before the reset, because such an update runs to its end
+  and is counted there. The A1 netlist met that case. The A1 testbench
+  takes the corrected run from `eco/a1_testbench.patch`, and the A0
+  testbench keeps the fault. No A0 run has met it.
+* The hand-off views of A1 (`make handoff-a1`) are built from run r14a1c's
+  database and read back in OpenSTA at +0.298 ns setup at ss and +0.010 ns
+  hold at ff.
+* Release 1.0 is not made. It needs one `make signoff` from a clean
+  checkout of the release commit, both revisions, and then `signoff run
+  --release` on both configurations.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
@@ -199,7 +203,7 @@ is flat.
 | `constraints/` | SDC for `func` and `shift`, and the flow's copy |
 | `flow/` | the Tcl flow library, per-block settings and make rules |
 | `scripts/` | the floorplan check, the netlist simulations, the clock report, the layer RC fit, the A1 dry run, spare count and layer comparison, and the feed-point generator |
-| `eco/` | the two changes of respin A1 as patches to the RTL and bench, applied to a copy |
+| `eco/` | the two changes of respin A1 as patches to the RTL and bench, and a correction of the bench for every A1 build, applied to a copy |
 | `signoff/` | sign-off configurations of A0 and A1, feed points and locked limits |
 | `doc/` | specification, interface and design review |
 | `doc/integration.rst` | integration notes for the chip team: placing the block, its ports, clocks, power and views |
