@@ -50,10 +50,16 @@ $(A1_BUILD)/6_final.gds: $(A1_BUILD)/6_final.def flow/lib/gds.py $(GDS_LEFS)
 		$(A1_LYT) 2>&1 | tee $(A1_BUILD)/logs/a1_gds.log
 
 # Synthesize the patched RTL that a1-rtl copies, for the equivalence proof
+# A new copy alone redoes nothing: the stamp changes only with the content of the patched RTL.
 a1-synth: $(A1_BUILD)/1_synth.v
 
-$(A1_BUILD)/1_synth.v: $(A1_BUILD)/design.json flow/synth.tcl
-	SYNTH_DIR=$(A1_BUILD) DESIGN_JSON=$< NUM_WEIGHTS=$(NUM_WEIGHTS) yosys -q -l $(A1_BUILD)/1_synth.log -c flow/synth.tcl
+$(A1_BUILD)/stamps/a1_synth.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(A1_DESIGN) $(A1_SRC)/rtl/*.sv flow/synth.tcl; echo "NUM_WEIGHTS=$(NUM_WEIGHTS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(A1_BUILD)/1_synth.v: $(A1_BUILD)/stamps/a1_synth.inputs
+	SYNTH_DIR=$(A1_BUILD) DESIGN_JSON=$(A1_DESIGN) NUM_WEIGHTS=$(NUM_WEIGHTS) yosys -q -l $(A1_BUILD)/1_synth.log -c flow/synth.tcl
 
 # Spare gates of each change and the layers that differ from A0, each check with an input that must fail
 a1-check: a1-spares a1-spares-bad a1-layers a1-layers-bad

@@ -151,8 +151,26 @@ frozen, li1 count     ..                   125                  116
 power, IR drop        182.55 mW, 0.45%     182.38 mW, pass      182.38 mW, 0.45%
 ====================  ===================  ===================  ===================
 
-The ECO stage of r14a1c ran the connection step of the committed
-``flow/lib/a1_eco.tcl`` less two comment edits and an unused global
-declaration in ``take_spare``, made after the run. The worst slew at ss is
-now on the factor SRAM's address pins (0.3906 ns), as in A0. A1 is not
-signed off while the frozen check's fault stands.
+The ECO stage of r14a1c ran ``flow/lib/a1_eco.tcl`` before two comment
+edits and the removal of an unused global declaration in ``take_spare``.
+The committed script, run again by ``make signoff`` on a copy of r14's
+build (below), wrote a DEF identical to r14a1c's, and the A1 synthesis of
+that run, with the testbench patch applied, gave a netlist identical to
+the one that r14a1c's sign-off took. The worst slew at ss is now on the
+factor SRAM's address pins (0.3906 ns), as in A0. A1 is not signed off
+while the frozen check's fault stands.
+
+make signoff in two branches
+----------------------------
+
+A full ``make signoff`` took 3 h 10 min for A0 in r14, and the A1 part
+then runs its synthesis, ECO stage and sign-off one after another. The
+target now synthesizes A1 beside A0's flow and runs A1's ECO stage and
+sign-off beside A0's sign-off and checks, at 6 and 8 jobs, with A1's lines
+marked ``[a1]``. A1's synthesis has a content stamp, so the copy that
+``signoff-a1`` makes again does not start it again. ``make signoff
+SIGNOFF=true`` on a copy of r14's build, with every sign-off run stubbed,
+ran both branches to their ends: A1 synthesis, ECO (15, 2 and 0 markers),
+spare count and layer comparison, and on the A0 side the floorplan check,
+scan shift and four-state runs with their bad twins. The clock report
+failed there, as it must without sign-off's extraction.

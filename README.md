@@ -180,7 +180,7 @@ Other targets:
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds` |
 | `make eco`, `make antenna` | the routed repair stage on the detailed route (corner extraction, port register clocks, clock pin slew at tt, slew, setup and hold repair, new nets timed on their global routes, reroute of the touched nets) and the antenna repair after it; the final database is finished from them |
 | `make handoff`, `make handoff-a1` | the hand-off views of A0 in `build/pimc/handoff`, or of A1 in `build/a1/handoff`: GDS, LEF with the monitor area open on met1 to met3, netlists without and with supply pins, and SPEF and Liberty at each corner and SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below, for A0 and then A1; A1's synthesis runs beside A0's flow, and A1's ECO stage and sign-off beside A0's sign-off, at `SIGNOFF_A1_JOBS` (6) and `SIGNOFF_A0_JOBS` (8) jobs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | utilization, keep-out (cells and met1 to met3 wires), pin edges, macro orientations, routing layers, spare share and reach, spare flops and chains |
 | `make clock-report` | insertion delay, skew and clock pin slew of both trees at each corner, on sign-off's extraction in `make signoff`; `clock-report-bad` must fail |
 | `make a1-rtl`, `make a1`, `make a1-check` | the A1 RTL and bench with the patches of `eco/` applied to a copy (`A1_CHANGES=b` for change (b) alone), the A1 ECO stage on A0's final database, and the spare count and layer comparison with their bad cases |
