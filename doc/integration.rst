@@ -13,10 +13,12 @@ specification*.
 Revision A0 is signed off. Unless a table names another run, the figures
 here come from run r14 (``runs/r14_make_signoff.rst``), one ``make
 signoff`` from a clean checkout whose sign-off gave SIGNOFF PASS in both
-modes at every corner. A1 is not signed off. Its sign-off (run r14a1c,
-``runs/r14_a1_closure.rst``) passes every check but the frozen check's count
-of li1 changes, which counts the mcons that A1 must add and is a fault of
-that check, so it ends in SIGNOFF OPEN.
+modes at every corner. Release 1.0 (commit f8cb27a, run r15,
+``runs/r15_release.rst``) rebuilt the same A0 and A1 databases exactly, and
+its sign-offs gave the same figures. A1 is not signed off. Its sign-off
+(runs r14a1c and r15, ``runs/r14_a1_closure.rst``) passes every check but
+the frozen check's count of li1 changes, which counts the mcons that A1
+must add and is a fault of that check, so it ends in SIGNOFF OPEN.
 
 Outline
 -------

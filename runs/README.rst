@@ -86,13 +86,21 @@ r14a1c  2026-12-25  A1 on r14's final      +0.298    0          +0.010  0       
 r14a1d  2026-12-25  A1 on r14's final      +0.297    0          +0.010  0         0, 0    1,303,521 (53.0%)
                     database, (b) alone,
                     sign-off
+r15     2026-12-25  GDS, one make          +0.297    0          +0.009  0         0, 0    1,303,521 (53.0%)
+                    signoff of f8cb27a
+                    (release 1.0),
+                    SIGNOFF PASS
+r15a1   2026-12-25  A1 in r15's make,      +0.298    0          +0.010  0         0, 0    1,303,521 (53.0%)
+                    sign-off killed by
+                    the kernel, run
+                    again alone, OPEN
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last rows of r10, r11,
-r12, r12e, r13, r14, r14a1, r14a1c and r14a1d hold sign-off's figures on its own extraction, and their
+r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15 and r15a1 hold sign-off's figures on its own extraction, and their
 DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
@@ -157,6 +165,10 @@ Records:
   repeater chains of change (a) by the fewest inverters within 200 um,
   weighed bit assignment for change (b), and A1's sign-off with only the
   frozen check's li1 count open.
+* ``r15_release.rst``: release 1.0, one ``make signoff`` from a clean
+  checkout of f8cb27a that repeated r14 and r14a1c exactly, A1's sign-off
+  killed for memory and run again alone, and the release runs of both
+  configurations.
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree
@@ -177,7 +189,8 @@ placement estimates spread from -0.605 to +0.261 ns about their mean
 (r12: -0.281 ns), so the change was not kept.
 
 ``signoff.csv`` holds the figures of run r14, written by ``signoff run
---record`` in that make (generated; not edited by hand).
+--record`` in that make (generated; not edited by hand). Run r15 recorded
+again and left it unchanged.
 
 Run r11a (commit b36adf8, 12 threads) synthesized without state machine
 recoding (Yosys ``synth -nofsm``), to give the RTL comparison a partner for

@@ -10,43 +10,76 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of run r14 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
+![Routed block of runs r14 and r15 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
 
-Revision A0 is signed off. One `make signoff` from a clean checkout of
-commit ea810ae (run r14, `runs/r14_make_signoff.rst`) built every stage to
-GDS and gave SIGNOFF PASS for `pimc` in both modes at every corner, and the
-project's own checks passed on its final database. The RTL is frozen at
-commit 33b9d40, with one change since (de4cb2c), and the die is
-2,788.28 x 1,992.00 um (5,554,253.76 um2). Respin A1 is not signed off,
-because sign-off's frozen check counts every mcon that A1 adds as a li1
-change, which is listed as a fault of that check. Everything else passes.
-Its ECO stage, on r14's final database, routes with
-no marker, uses 13 and 28 spare gates and changes no layer but mcon, met1 to
-met4 and their vias in the GDS, and its sign-off (run r14a1c,
-`runs/r14_a1_closure.rst`) gives SIGNOFF OPEN with that single row open.
+Revision A0 is signed off. Release 1.0 is commit f8cb27a, and one `make
+signoff` from a clean checkout of it (run r15, `runs/r15_release.rst`)
+built every stage to GDS and gave SIGNOFF PASS for `pimc` in both modes at
+every corner. The project's own checks passed on its final database, and
+`signoff run --release` gave SIGNOFF PASS with 30 checks, the comparison
+with `runs/signoff.csv` among them. The run repeated r14 (commit ea810ae) exactly, so the
+figures below hold for both. The RTL is frozen at commit 33b9d40, with one
+change since (de4cb2c), and the die is 2,788.28 x 1,992.00 um
+(5,554,253.76 um2).
+
+Respin A1 is not signed off, because sign-off's frozen check counts every
+mcon that A1 adds as a li1 change, which is listed as a fault of that
+check. Everything else passes. Its ECO stage, on A0's final database,
+routes with no marker, uses 13 and 28 spare gates and changes no layer but
+mcon, met1 to met4 and their vias in the GDS.
+In run r15 its sign-off gives SIGNOFF OPEN with that single row open
+(29 checks pass), as in run r14a1c (`runs/r14_a1_closure.rst`).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.297 ns (func); shift +13.358 ns | r14 sign-off, ea810ae |
-| hold at every corner | slack >= 0 | +0.009 ns at ff, +0.0375 ns at tt, +0.148 ns at ss, in func and shift | r14 sign-off, ea810ae |
-| RX sample to residual | <= 10 cycles | 8 cycles | bench, all runs, c06dd08 |
-| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | bench, `workload`, c06dd08 |
-| measurement updates per branch | >= 300,000 /s | 345,990 /s | bench, `workload`, c06dd08 |
-| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,408 without buffers and ties | r14 sign-off, ea810ae |
-| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r14, ea810ae |
-| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r14, ea810ae |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.42% of the final cell area (454 groups, 30,801 um2), farthest row point 90.1 um; A1 uses 13 for change (a) and 28 for change (b), at most 30 each | r14 (`check_floorplan.tcl` on the final database), r14a1c (`make a1-spares`) |
-| static IR drop per rail | <= 3% | 0.45% (8.08 mV), static, at the workload's power, fed at both ends of every met5 strap | r14 sign-off, ea810ae |
-| clock insertion at ss | about 4 ns (plan) | `clk` mean 7.057 ns (6.511 to 7.833 ns), `axi_clk` 7.135 ns; 3.939 ns at tt, 2.629 ns at ff | r14, `make clock-report` on sign-off's extraction |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r14 sign-off, ea810ae |
-| scan shift through every chain | all 16 chains shift their own length | PASS: 12,724 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (126 s) | r14, `make scan-shift` in `make signoff` |
-| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (32 s) | r14, `make four-state` in `make signoff` |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.297 ns (func); shift +13.358 ns | r15 sign-off, f8cb27a |
+| hold at every corner | slack >= 0 | +0.009 ns at ff, +0.0375 ns at tt, +0.148 ns at ss, in func and shift | r15 sign-off, f8cb27a |
+| RX sample to residual | <= 10 cycles | 8 cycles | r15 sign-off (bench, all runs), f8cb27a |
+| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r15 sign-off (bench, `workload`), f8cb27a |
+| measurement updates per branch | >= 300,000 /s | 345,988 /s | r15 sign-off (bench, `workload`), f8cb27a |
+| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,408 without buffers and ties | r15 sign-off, f8cb27a |
+| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r15, f8cb27a |
+| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r15, f8cb27a |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.42% of the final cell area (454 groups, 30,801 um2), farthest row point 90.1 um; A1 uses 13 for change (a) and 28 for change (b), at most 30 each | r15, f8cb27a (`check_floorplan.tcl` on the final database, and `make a1-spares`) |
+| static IR drop per rail | <= 3% | 0.45% (8.08 mV), static, at the workload's power, fed at both ends of every met5 strap | r15 sign-off, f8cb27a |
+| clock insertion at ss | about 4 ns (plan) | `clk` mean 7.057 ns (6.511 to 7.833 ns), `axi_clk` 7.135 ns; 3.939 ns at tt, 2.629 ns at ff | r15, f8cb27a, `make clock-report` on sign-off's extraction |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r15 sign-off, f8cb27a |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,724 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (102 s) | r15, f8cb27a, `make scan-shift` in `make signoff` |
+| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (26 s) | r15, f8cb27a, `make four-state` in `make signoff` |
+| A1: setup at ss, hold at ff | slack >= 0 | +0.298 ns, +0.010 ns | r15 A1 sign-off, f8cb27a |
+| A1: residual output path with change (b) | setup slack > 0 | +3.197 ns at ss (`u_mac.res_q0[8]` to `res_q0[0]`) | r15 A1 sign-off, f8cb27a |
+| A1: layers changed | mcon, met1 to met4 and their vias only | PASS: differences only on mcon, met1 to met4, via, via2 and via3; the bad case in `tests/cases/` fails | r15, f8cb27a, `make a1-layers` |
 
-Figures for the bench come from `signoff run signoff/pimc.toml --only bench`
-on the committed RTL. Flow figures come from the runs in
+Figures for the bench come from the bench runs of r15's sign-off on the
+committed RTL. Flow figures come from the runs in
 [runs/README.rst](runs/README.rst).
+
+## Release 1.0
+
+Release 1.0 is commit f8cb27a. Run r15 built it from a clean checkout with
+one `make signoff SIGNOFF_FLAGS=--record`, and then ran `signoff run
+--release` on both configurations (`runs/r15_release.rst`). Later commits
+change only documents and run records. That `make signoff` ended with
+status 2, because the kernel killed A1's sign-off for memory while a
+release run stood beside it. `make signoff-a1` then ran A1's sign-off and
+checks again in the same checkout and passed. The release contains:
+
+* revision A0: the frozen RTL and testbench, the reference model, the
+  constraints of both modes and the flow that builds the signed-off
+  database (SIGNOFF PASS, and SIGNOFF PASS at the release bars);
+* revision A1: the two changes and the testbench correction as patches in
+  `eco/`, the ECO stage that applies them to A0's final database, its
+  sign-off configuration and the project's A1 checks (SIGNOFF OPEN on the
+  frozen check's `tool:` row alone, and SIGNOFF FAIL at the release bars,
+  which allow nothing open);
+* the rules that build the hand-off views of both revisions (`make handoff`
+  and `make handoff-a1`, run in r15 on its databases), and the integration
+  notes in `doc/integration.rst`.
+
+Built views, databases and logs are not part of the repository, and `make`
+rebuilds them from the committed files.
 
 ## Status
 
@@ -62,20 +95,22 @@ Closed:
   impulse on tap 0 for every D from 5 to 500 at sample spacings of 5 and
   6 cycles, as `doc/interface.rst` now states without a second reading.
   The mutant check passes and coverage is above 99%.
-* A0 sign-off: one `make signoff` from a clean checkout (run r14, commit
-  ea810ae) builds every stage to GDS with the routed repair and antenna
-  stages in the chain, and its sign-off gives SIGNOFF PASS with 28 checks
-  passing: setup and hold at every corner in both modes, slew, capacitance,
-  port skew, clock pin slew, antennas, the RTL comparison, equivalence, the
+* A0 sign-off: one `make signoff` from a clean checkout (run r15, commit
+  f8cb27a, which repeated r14 of commit ea810ae exactly) builds every stage
+  to GDS with the routed repair and antenna stages in the chain, and its
+  sign-off gives SIGNOFF PASS with 29 checks passing, the lock among them:
+  setup and hold at every corner in both modes, slew, capacitance, port
+  skew, clock pin slew, antennas, the RTL comparison, equivalence, the
   bench, gate-level simulation, coverage, mutants, DRC, LVS, power
   (182.6 mW) and the IR drop (0.45%). The floorplan check, the scan shift,
   the four-state run and the clock report pass on its final database, and
-  each of their bad twins fails. `signoff/pending` is empty.
+  each of their bad twins fails. `signoff/pending` holds no A0 row.
 * The clock report (`make clock-report`) measures insertion, skew and clock
   pin slew of both trees at each corner, and its bad twin fails.
 * Integration notes for the chip team in `doc/integration.rst`.
 * The hand-off views of A0 (`make handoff`), built from r14's signed-off
-  database and read back in new sessions (`doc/integration.rst`): GDS, LEF
+  database and read back in new sessions (`doc/integration.rst`), and built
+  again from r15's identical database: GDS, LEF
   with the monitor area open on met1 to met3, netlists without and with
   supply pins, SPEF and Liberty at each corner, each corner's Liberty in a
   session of its own, and a standalone SDC for each mode.
@@ -94,7 +129,7 @@ Open:
   instance on r13's workload run, clock buffers take 35.4 mW of the
   140.6 mW of the standard cells (182.55 mW in all with the SRAM
   estimates).
-* Thin margins in r14: hold at ff has +0.009 ns, and the port skew of
+* Thin margins in r14 and r15: hold at ff has +0.009 ns, and the port skew of
   `clk` at ss is 0.498 ns against 0.5 ns. The routed repair stage repairs
   hold with a 0.05 ns margin on the extraction, but the new and
   reconnected nets, timed again on their global routes, took 0.054 ns of
@@ -104,7 +139,8 @@ Open:
   ss and ff only. Both are fits to r12's extraction and differ by up to 5%.
   The incremental global route of that stage also leaves its congestion
   report in a file with a control character for a name in the checkout.
-* Respin A1 is not signed off. Run r14a1c, on r14's final database, routes
+* Respin A1 is not signed off. Run r15, on its own A0 database, repeated
+  run r14a1c exactly. Its ECO stage routes
   with no marker in three rounds, uses 13 spare gates for change (a) and 28
   for change (b), and the layer comparison finds differences only on mcon,
   met1 to met4 and their vias. Its sign-off passes every check but one:
@@ -112,7 +148,7 @@ Open:
   and capacitance, equivalence with the resynthesized patched RTL, the RTL
   comparison, the bench, gate-level simulation, coverage, mutants, routing,
   DRC, LVS, power and the IR drop. The scan shift and the four-state run
-  pass on its database (`runs/r14_a1_closure.rst`).
+  pass on its database (`runs/r14_a1_closure.rst`, `runs/r15_release.rst`).
 * The frozen check is a fault of `signoff` for this respin: it counts every
   mcon that A1 adds as a li1 change (116), because an mcon via has li1 as
   its bottom layer, so no [frozen] table can keep li1 while mcon changes.
@@ -130,10 +166,19 @@ Open:
   testbench keeps the fault. No A0 run has met it.
 * The hand-off views of A1 (`make handoff-a1`) are built from run r14a1c's
   database and read back in OpenSTA at +0.298 ns setup at ss and +0.010 ns
-  hold at ff.
-* Release 1.0 is not made. It needs one `make signoff` from a clean
-  checkout of the release commit, both revisions, and then `signoff run
-  --release` on both configurations.
+  hold at ff. Run r15 built them again from its identical database, and
+  every view but the SPEF files' date line is byte-identical.
+* `make signoff` runs A1's sign-off beside A0's. One sign-off process of
+  this block holds up to 15 GB, and its DRC and LVS jobs about 5 GB each,
+  so two at once can exhaust 47 GB. In r15 they overlapped for about 14
+  minutes without harm. A third sign-off, started beside them by hand, made
+  the kernel kill A1's sign-off, which was then run again alone by `make
+  signoff-a1` in the same checkout (`runs/r15_release.rst`). Running the
+  two sign-offs one after the other would cost about 40 minutes and has not
+  been tried in a full run.
+* At the release bars (`signoff run --release`, run r15), A0 gives SIGNOFF
+  PASS with 30 checks and A1 gives SIGNOFF FAIL on the frozen check's li1
+  count alone, with its other 30 checks passing.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
