@@ -98,10 +98,10 @@ index 55a7ae4..abd33d6 100644
    end
  
 diff --git a/tb/pimc_tb.sv b/tb/pimc_tb.sv
-index a290a03..4a98309 100644
+index 2e7cdb6..a3a2c4d 100644
 --- a/tb/pimc_tb.sv
 +++ b/tb/pimc_tb.sv
-@@ -141,6 +141,7 @@ module pimc_tb;
+@@ -144,6 +144,7 @@ module pimc_tb;
    // Run control
    string test_name = "";
    string cases_dir = "tests/cases";
@@ -109,7 +109,7 @@ index a290a03..4a98309 100644
    real period_ns = 12.70;
    real drive_ns = 1.0;
    int seed = 1;
-@@ -2926,6 +2927,32 @@ module pimc_tb;
+@@ -2944,6 +2945,32 @@ module pimc_tb;
      $finish;
    endtask
  
@@ -142,7 +142,7 @@ index a290a03..4a98309 100644
    initial begin : main
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -2991,6 +3018,12 @@ module pimc_tb;
+@@ -3009,6 +3036,12 @@ module pimc_tb;
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
  

@@ -53,10 +53,10 @@ index 8a1b8aa..68dbebf 100644
    pimc_kalman #(
      .NUM_WEIGHTS (NUM_WEIGHTS)
 diff --git a/tb/pimc_tb.sv b/tb/pimc_tb.sv
-index 99d502f..07fc1a7 100644
+index 2e7cdb6..53179c4 100644
 --- a/tb/pimc_tb.sv
 +++ b/tb/pimc_tb.sv
-@@ -481,6 +481,11 @@ module pimc_tb;
+@@ -485,6 +485,11 @@ module pimc_tb;
    endfunction
  
  
@@ -68,7 +68,7 @@ index 99d502f..07fc1a7 100644
    task automatic check_residual();
      rx_sample_t sample;
      int latency;
-@@ -568,10 +573,10 @@ module pimc_tb;
+@@ -572,10 +577,10 @@ module pimc_tb;
            spacing_known = 0;
          end
          sample.cycle = cycle;
@@ -83,7 +83,7 @@ index 99d502f..07fc1a7 100644
          sample.check_value = (cycle >= exact_from_cycle && cycle < exact_until_cycle);
          sample.overdue_reported = 0;
          outstanding.push_back(sample);
-@@ -2936,7 +2941,7 @@ module pimc_tb;
+@@ -2980,7 +2985,7 @@ module pimc_tb;
        // Delay limits and a DELAY write while running
        "delay": run_case(test_name);
  

@@ -35,6 +35,9 @@ module pimc_tb;
   localparam int AXI_RESET_MIN = 4;
   localparam int PREROLL_CYCLES = 16;
 
+  // An update ends at most NE+N+29 cycles after its commit, and UPDATES counts it one cycle later
+  localparam int COMMIT_TO_COUNT = NUM_WEIGHTS * (NUM_WEIGHTS + 1) / 2 + NUM_WEIGHTS + 30;
+
   // Accepted AXI latency: a handshake at the first axi_clk edge after VALID rises
   localparam int AXI_ACCEPT_CYCLES = 2;
 
@@ -1908,6 +1911,7 @@ module pimc_tb;
   task automatic resets_axi_alone(input int phase);
     logic [31:0] rx_before;
     logic [31:0] updates_before;
+    logic [31:0] updates_ended;
     logic [31:0] updates_after;
     int release_cycle;
     note($sformatf("resets: axi_rst_n alone at its minimum length, mid-traffic while adapting, at clk offset %0d",
@@ -1916,6 +1920,9 @@ module pimc_tb;
     exact_until_cycle = cycle;
     traffic_start(1, 1);
     wait_cycles(600);
+
+    // Take the count shortly before the reset
+    reg_read(REG_UPDATES0, updates_before);
     while (((cycle & 1) != (phase & 1)) || cycle - last_rx_driven != phase % 5)
       @(tick);
     exact_from_cycle = cycle + 40;
@@ -1924,12 +1931,23 @@ module pimc_tb;
     release_cycle = cycle;
     axi_access_after_reset(release_cycle, "AXI reset alone");
     check_settings_reset("after an AXI reset alone:");
-    reg_read(REG_UPDATES0, updates_before);
+
+    // Wait out an update that committed before the enables fell
+    wait_until(release_cycle + COMMIT_TO_COUNT);
+    reg_read(REG_UPDATES0, updates_ended);
+    note($sformatf("resets: UPDATES0 %0d before the AXI reset, %0d once a committed update has ended",
+                   updates_before, updates_ended));
+
+    // Allow one update of branch 0 to end after the first read. A second would need a whole update of branch 1
+    // between them, which takes longer than the time from the read to the reset.
+    if (updates_ended - updates_before > 1)
+      report_error($sformatf("UPDATES0 moved from %0d before the AXI reset to %0d after the updates ended",
+                             updates_before, updates_ended));
     wait_cycles(400);
     reg_read(REG_UPDATES0, updates_after);
-    if (updates_after != updates_before)
+    if (updates_after != updates_ended)
       report_error($sformatf("UPDATES0 moved from %0d to %0d after the AXI reset cleared adapt_en0",
-                             updates_before, updates_after));
+                             updates_ended, updates_after));
     traffic_stop();
     check_status_counts("after an AXI reset alone:", 0);
   endtask
