@@ -275,7 +275,9 @@ foreach net [[block] getNets] {
 # Protect the nets that detailed routing left over an antenna ratio; their diodes count in the repair below.
 # On a detailed route the repair takes one iteration.
 repair_antennas -iterations 1 -ratio_margin $antenna_ratio_margin
-global_route -start_incremental
+# Name the congestion report at the start, where the router copies it, since a name given at the end was left
+# dangling and the next start wrote the report to a garbage file name in the working directory (run r14).
+global_route -start_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 
 # Repair on the extracted wires, and bring the port register clocks near their mean, with the clock
 # delay buffer let back in for that step alone
@@ -298,7 +300,7 @@ legalize_changes $before
 # Route the changed nets globally. The global router takes their old wires off itself and gives their
 # tracks back. Wires taken off before it still counted as used in run r12e, where the rerouted nets
 # detoured (one from 126 to 764 um, 90 mm more wire over 4,516 nets).
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion
 
 # Time the changed nets on their global routes, with each corner's wire figures. The extraction has no
 # entry for the new nets and an old one for the reconnected ones, so the repair sized their drivers for
@@ -314,7 +316,7 @@ report_corners "changed nets on their global routes"
 # the extracted wires left them, since their moves reconnect held nets.
 est::set_parasitics_src detailed_routing
 set mark [connections]
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
 for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
     set pass_start [connections]
     set held 0
@@ -336,7 +338,7 @@ for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
     }
 }
 legalize_changes $mark
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion
 stage_log "repair on global routes done after [expr {[clock seconds] - $stage_start}] s"
 
 # Route the changed nets in detail
