@@ -24,7 +24,7 @@ define run_stage
 		-log $(FLOW_BUILD)/logs/$(2).log $(1) | { grep --line-buffered -E '^\[flow\]|ERROR|^Error' || true; }
 endef
 
-.PHONY: floorplan place cts grt route eco antenna final gds FORCE
+.PHONY: floorplan place cts grt route eco antenna landing final gds FORCE
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -33,6 +33,7 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 antenna: $(FLOW_BUILD)/5_4_antenna.odb
+landing: $(FLOW_BUILD)/5_5_landing.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -52,10 +53,11 @@ STAGE_INPUTS_5_3_eco := $(FLOW_BUILD)/5_2_route.odb $(FLOW_SETUP) $(FLOW_SDC_INP
 	flow/$(FLOW_BLOCK)/route.tcl flow/$(FLOW_BLOCK)/eco.tcl
 STAGE_INPUTS_5_4_antenna := $(FLOW_BUILD)/5_3_eco.odb $(FLOW_SETUP) flow/lib/eco_antenna.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl flow/$(FLOW_BLOCK)/eco.tcl
-STAGE_INPUTS_6_final := $(FLOW_BUILD)/5_4_antenna.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl \
+STAGE_INPUTS_5_5_landing := $(FLOW_BUILD)/5_4_antenna.odb $(FLOW_SETUP) flow/lib/landing.py flow/$(FLOW_BLOCK)/landing.tcl
+STAGE_INPUTS_6_final := $(FLOW_BUILD)/5_5_landing.odb $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/finish.tcl flow/lib/report.tcl \
 	flow/$(FLOW_BLOCK)/route.tcl
 
-FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_antenna 6_final
+FLOW_STAGES := 2_floorplan 3_1_gpl 3_2_dft 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_antenna 5_5_landing 6_final
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_BUILD)/stamps/$(stage).inputs: $(STAGE_INPUTS_$(stage))))
 
 # Rewrite a stage's stamp only when the checksums of its inputs change
@@ -91,6 +93,14 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/5_3_eco.inputs
 
 $(FLOW_BUILD)/5_4_antenna.odb: $(FLOW_BUILD)/stamps/5_4_antenna.inputs
 	$(call run_stage,flow/lib/eco_antenna.tcl,5_4_antenna)
+
+# Land every open spare gate output on an mcon and a met1 pad, so that a metal-only respin needs no new mcon
+$(FLOW_BUILD)/5_5_landing.odb: $(FLOW_BUILD)/stamps/5_5_landing.inputs
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "flow: flow/lib/landing.py -> $(FLOW_BUILD)/logs/5_5_landing.log"
+	@set -o pipefail; $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-python flow/lib/landing.py 2>&1 | tee $(FLOW_BUILD)/logs/5_5_landing.log \
+		| { grep --line-buffered -E '^\[flow\]|ERROR|^Error|Traceback' || true; }
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/stamps/6_final.inputs
 	$(call run_stage,flow/lib/finish.tcl,6_final)

@@ -151,6 +151,75 @@ proc net_shapes {net} {
     return $shapes
 }
 
+# Cut boxes of the li1 to met1 vias in a net's wire
+proc mcon_cuts {net} {
+    set cuts {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $cuts
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "li1"} {
+                continue
+            }
+            set point [$path_shape cget -point]
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getType] eq "CUT"} {
+                    lappend cuts [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                        [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+                }
+            }
+        }
+    }
+    $path_shape -delete
+    $path -delete
+    $paths -delete
+    return $cuts
+}
+
+# Whether a box lies inside the union of rectangles, by cutting each rectangle out of it
+proc inside_union {box rects} {
+    set pieces [list $box]
+    foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        set left {}
+        foreach piece $pieces {
+            lassign $piece a1 b1 a2 b2
+            if {$a2 <= $x1 || $a1 >= $x2 || $b2 <= $y1 || $b1 >= $y2} {
+                lappend left $piece
+                continue
+            }
+            if {$a1 < $x1} {
+                lappend left [list $a1 $b1 $x1 $b2]
+            }
+            if {$a2 > $x2} {
+                lappend left [list $x2 $b1 $a2 $b2]
+            }
+            if {$b1 < $y1} {
+                lappend left [list [expr {max($a1, $x1)}] $b1 [expr {min($a2, $x2)}] $y1]
+            }
+            if {$b2 > $y2} {
+                lappend left [list [expr {max($a1, $x1)}] $y2 [expr {min($a2, $x2)}] $b2]
+            }
+        }
+        set pieces $left
+    }
+    return [expr {[llength $pieces] == 0}]
+}
+
 proc name_matches {patterns name} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
@@ -519,6 +588,7 @@ if {[llength $groups] == 0} {
 
     # Check ties, dont_touch and the spare flops' clock
     set loose {}
+    set spares_in_use 0
     foreach inst $spare_insts {
         set master [[$inst getMaster] getName]
         if {[string match *conb* $master]} {
@@ -533,6 +603,20 @@ if {[llength $groups] == 0} {
         }
         if {![$inst isDoNotTouch]} {
             lappend loose "[$inst getName] without dont_touch"
+        }
+
+        # Skip the ties of a gate that a respin has put to use: its output drives a net other than its landing
+        set in_use 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"
+                    && [$net getName] ne "[$inst getName]_[[$iterm getMTerm] getName]_landing"} {
+                set in_use 1
+            }
+        }
+        if {$in_use} {
+            incr spares_in_use
+            continue
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm getIoType] ne "INPUT" || [is_supply $iterm]} {
@@ -552,7 +636,62 @@ if {[llength $groups] == 0} {
             }
         }
     }
-    check "spare cells" [expr {[llength $loose] == 0}] "[llength $loose] faults [lrange $loose 0 4]"
+    check "spare cells" [expr {[llength $loose] == 0}] \
+        "$spares_in_use gates in use, [llength $loose] faults [lrange $loose 0 4]"
+}
+
+# Spare landings: an mcon inside every gate output pin, or a record of why none fits
+# An output without a legal landing is left open by the landing stage, which records why in the
+# spare_landing property, so an open output without it is a lost landing.
+if {$routed_nets == 0} {
+    puts "INFO spare landings are not judged before routing"
+} else {
+    set landed 0
+    set excused 0
+    set landing_faults {}
+    foreach inst $spare_insts {
+        set master [$inst getMaster]
+        if {![regexp "^${spare_prefix}_\\d+_\\d+$" [$inst getName]]
+            || ([$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL")} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [is_supply $iterm]} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                if {[odb::dbStringProperty_find $inst spare_landing] ne "NULL"} {
+                    incr excused
+                } else {
+                    lappend landing_faults "$name open"
+                }
+                continue
+            }
+            set pin {}
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                if {[$layer getName] eq "li1"} {
+                    lappend pin [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+            set found 0
+            foreach cut [mcon_cuts $net] {
+                if {[inside_union $cut $pin]} {
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                incr landed
+            } else {
+                lappend landing_faults "$name on [$net getName] without an mcon in the pin"
+            }
+        }
+    }
+    check "spare landings" [expr {$landed > 0 && [llength $landing_faults] == 0}] \
+        "$landed gate outputs landed, $excused open and marked without a legal landing, [llength $landing_faults] faults [lrange $landing_faults 0 4]"
 }
 
 # Scan: every flop a scan flop, enable on scan_en, chains by clock

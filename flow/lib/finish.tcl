@@ -5,7 +5,7 @@ source flow/lib/report.tcl
 source flow/$block_name/route.tcl
 set stage_start [clock seconds]
 set ::clock_tree_built 1
-open_stage $build_dir/5_4_antenna.odb
+open_stage $build_dir/5_5_landing.odb
 set_propagated_clock [all_clocks]
 
 # Fill the rows with decap and filler cells
@@ -13,19 +13,15 @@ filler_placement $fill_masters
 connect_supplies
 check_placement -verbose
 
-# Write the database and the hand-off views
+# Write the database, the DEF that the stream reads and the netlist that the spare count reads
 save_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
-write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
 stage_log "views written after [expr {[clock seconds] - $stage_start}] s"
 
 # Report timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
 report_stage_timing 6_final
 report_stage_area 6_final
 write_placement_picture $build_dir/reports/6_final.png
