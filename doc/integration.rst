@@ -15,10 +15,12 @@ here come from run r14 (``runs/r14_make_signoff.rst``), one ``make
 signoff`` from a clean checkout whose sign-off gave SIGNOFF PASS in both
 modes at every corner. Release 1.0 (commit f8cb27a, run r15,
 ``runs/r15_release.rst``) rebuilt the same A0 and A1 databases exactly, and
-its sign-offs gave the same figures. A1 is not signed off. Its sign-off
-(runs r14a1c and r15, ``runs/r14_a1_closure.rst``) passes every check but
-the frozen check's count of li1 changes, which counts the mcons that A1
-must add and is a fault of that check, so it ends in SIGNOFF OPEN.
+its sign-offs gave the same figures. A1 is not signed off. In release 1.0
+its sign-off (runs r14a1c and r15, ``runs/r14_a1_closure.rst``) passed every
+check but the frozen check's count of li1 changes, which counted the mcons
+that A1 added on spare outputs that A0 left open. A0 now lands every spare
+output that it can on an mcon (run r16, ``runs/r16_spare_landings.rst``),
+with every figure of release 1.0, and A1 is being rebuilt on those mcons.
 
 Outline
 -------
@@ -420,9 +422,12 @@ the block's Liberty models at each corner.
 Revision A1
 -----------
 
-A1 is a metal-only respin of the A0 layout. It changes only mcon, met1 to
-met4 and their vias, and it adds or moves no instance. It makes two changes
-to the function, each from spare gates that A0 already holds:
+A1 is a metal-only respin of the A0 layout, and it adds, moves or removes
+no instance. The A1 of release 1.0 changes mcon, met1 to met4 and their
+vias. The A1 being built on the landed A0 is to change only met1 to met4 and
+the vias between them (via, via2 and via3), and no mcon, but its routing
+does not yet end clean. Either makes two changes to the function, each from
+spare gates that A0 already holds:
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +463,25 @@ extraction, puts the worst path through change (b)'s gates at +4.115 ns at
 ss, and sign-off finds no setup, hold or slew miss at any corner.
 *Boaster-PIMC interface*, section Revision A1, gives the port behaviour of
 both changes.
+
+Spare gates for your own metal ECOs
+-----------------------------------
+
+The spare groups stand on a grid over the rows, so every row point lies
+within 100 um of one. Each group has a tie cell (``spare_<group>_tie``),
+one scan flop on the ungated ``clk`` in a scan chain, and a few gates
+(``spare_<group>_<index>``: ``nand2``, ``nor2`` or ``nor4``, ``and4``,
+inverter, ``mux2i``, ``a21oi``, ``o21ai``). Every gate input is tied low
+through met1, so its mcon is already drawn. Every gate output that A0 could
+land carries an mcon inside its li1 pin and a met1 pad on a one-pin net
+named ``<instance>_<pin>_landing``, which the netlist and the SPEF list like
+any other net. A metal ECO of your own can therefore connect a spare gate
+with met1 to met4 alone: take the pad of the output, and the mcon of each
+input where its tie branch is cut, as A1 does. A gate whose output could
+not be landed, because a wire of A0 crosses the pin, has no landing net and
+carries the property ``spare_landing`` with the reason in the database, and
+it needs a new mcon to be used. ``build/pimc/reports/5_5_landing_open.txt``
+lists those gates (214 of 3,011 outputs in run r16).
 
 Rebuilding the views
 --------------------
@@ -565,10 +589,10 @@ The netlist without supply pins also holds the filler and tap cells, which a
 timer without their Liberty reads as empty boxes.
 
 For A1, ``make a1-rtl`` copies the sources to ``build/a1/src`` and applies
-the testbench correction and both patches (``A1_CHANGES=a`` or
+both patches (``A1_CHANGES=a`` or
 ``A1_CHANGES=b`` applies one change), and ``make a1-cases`` writes the A1
 test cases. ``make a1`` runs the A1 ECO stage on A0's final database and
-writes its database, netlist, DEF, SPEF and GDS. ``make handoff-a1`` built
+writes its database, netlist, DEF and GDS. ``make handoff-a1`` built
 A1's views from the database of run r14a1c, whose sign-off has only the
 frozen check's li1 count open. Read back in OpenSTA as above (netlist,
 ``func`` SDC and SPEF), they give a worst setup slack of +0.298 ns at ss and

@@ -428,6 +428,14 @@ both           4 ``axi_clk``      Both of the above.
                cycles
 =============  =================  ===============================================
 
+A measurement update that committed before the AXI reset cleared
+``adapt_en0`` runs to its end, at most NE+N+30 cycles after its commit, and
+``UPDATES0`` counts it there. The testbench's ``resets`` run therefore reads
+``UPDATES0`` shortly before each AXI reset and again that long after the
+release, requires the count to have grown by at most one, and then requires
+it to stay for 400 cycles. A copy of the RTL that counts each update of
+branch 0 twice fails the run.
+
 The minimum lengths cover the two synchronizer flops and one cycle of margin
 for the registers that they clear. They count in functional mode only: while
 ``scan_en`` is 1 the synchronizer flops shift scan data, so a reset that has
@@ -536,8 +544,37 @@ area. The flow projects that area from the synthesized one by the growth of
 1.32 that r12 showed (scan twins, repair and hold buffers, clock tree,
 antenna diodes), and the floorplan check holds the share between 2.3% and
 2.7%. Spare flops take the ungated ``clk`` and sit in the scan chains, and
-spare gate inputs are tied through met1, so that the respin touches only
-mcon and met1 to met4.
+spare gate inputs are tied through met1.
+
+Spare landings
+~~~~~~~~~~~~~~
+
+A respin may change only met1 to met4 and the vias between them, so every
+spare gate output carries an mcon and a met1 pad in A0 already. The landing
+stage (``flow/lib/landing.py``, ``make landing``) gives each open spare gate
+output a one-pin net named after the pin (``spare_437_3_Y_landing``) whose
+wiring is an ``L1M1_PR`` or ``L1M1_PR_M`` via and a met1 patch that brings
+the pad to the minimum area of 0.083 um2. It tries the points of the pin on
+the met1 tracks first, nearest the pin's centre, with the pad along the
+track, across it or square, and takes the first point where the cut has
+0.08 um of li1 beyond it on two opposite sides (rule li.5, which the
+technology LEF does not hold) and the pad and cut keep the met1 and mcon
+spacing from every routed wire, supply rail, cell pin, obstruction and
+earlier landing. The settings are in ``flow/pimc/landing.tcl``.
+
+The stage runs after the routed repair and antenna stages and before the
+finishing stage. It adds metal only inside spare cells, which no earlier
+stage changes, and the pads load no net, so every stage before it repeats
+release 1.0 and the timing is unchanged. Run before the detailed route, the
+landings would have found room more easily, but every later stage would
+have changed with them. Where a pin has no legal point, because A0's wires
+cross it, the output stays open. The stage names the gate and the reason in
+its log and in ``reports/5_5_landing_open.txt`` and marks the instance with
+the property ``spare_landing``, and the A1 connection step never takes that
+gate. In run r16 the stage landed 2,797 of the 3,011 spare gate outputs, and
+214 stayed open, most of them under a met1 wire of a neighbouring net. The
+floorplan check requires an mcon inside every spare gate output that is
+not marked so.
 
 Clock trees
 -----------
@@ -633,17 +670,13 @@ weights.
 Building A1
 ~~~~~~~~~~~
 
-The A0 RTL and testbench stay as frozen. Each change is a patch in ``eco/``
-against the repository root, which changes the RTL, the testbench and the
-runs in ``design.json``. A third patch corrects the testbench for every A1
-build:
+The A0 RTL and testbench stay as they are. Each change is a patch in
+``eco/`` against the repository root, which changes the RTL, the testbench
+and the runs in ``design.json``:
 
 ================================  ======  ==================================================
 patch                             change  content
 ================================  ======  ==================================================
-``eco/a1_testbench.patch``        all     the ``resets`` run reads ``UPDATES0`` for its
-                                          unchanged check only after an update that
-                                          committed before the AXI reset has ended
 ``eco/a1a_gain_step.patch``       (a)     ``res_cancelled`` in ``pimc_mac`` cleared when the
                                           sample's flag for the running update's branch
                                           is set
@@ -651,43 +684,35 @@ patch                             change  content
                                           when its register holds 0x8000
 ================================  ======  ==================================================
 
-``make a1-rtl`` copies the sources to ``build/a1/src``, applies the testbench
-patch and both change patches and writes ``build/a1/design.json``, the A1
-design file, whose paths name the copy. ``make a1-rtl A1_CHANGES=b`` applies
-change (b) alone, and ``A1_CHANGES=a`` change (a) alone. Either change patch
-applies on A0 alone, and both apply in either order.
-
-The testbench patch mends a fault of the A0 ``resets`` run. A measurement
-update that committed before the AXI reset cleared ``adapt_en0`` runs to its
-end, up to NE+N+31 cycles after its start, and ``UPDATES0`` counts it there.
-The A0 run took the count right after the reset and required it to stay
-for 400 cycles, so it fails whenever an update commits in the last cycles
-before the reset. The A1 netlist met that case (commit one cycle before the
-reset, count 3 to 4 at cycle 4556 from seed 1). The patched run takes the
-count after that time, allows it to have grown by at most one since the
-reset, and then requires it to stay. The A0 testbench is frozen, so its run
-keeps the fault, and it passed in every A0 sign-off only because no update
-committed in that window.
+``make a1-rtl`` copies the sources to ``build/a1/src``, applies both change
+patches and writes ``build/a1/design.json``, the A1 design file, whose paths
+name the copy. ``make a1-rtl A1_CHANGES=b`` applies change (b) alone, and
+``A1_CHANGES=a`` change (a) alone. Either patch applies on A0 alone, and
+both apply in either order.
 
 The A1 layout is built by ``make a1`` from A0's final database in four
-steps. The connection step (``flow/lib/a1_eco.tcl``) takes the spare gates
-nearest each change's site, moves their inputs off the tie nets into the
-changed logic and writes the connected design as DEF. A net that only loses
-pins (most tie nets) keeps its A0 wires less the branch to each departed
-pin, unless its remaining met1 still crosses that pin, and every other net
-that changed is routed again (``flow/lib/a1_prune.py``). The routing step
-(``flow/lib/a1_route.py``) reads that DEF in a session of its own, holds
-every other net as fixed special wiring so that the router can neither rip
-nor move it, and routes the changed nets on met1 to met4, with every new
-mcon inside its pin. An A0 mcon of a changed net whose li1 square stands
-outside its pin stays where A0 drew it, because removing it would change
-li1. The router reaches it on its met1 pad. A marker that the router
-leaves on a changed net frees the held nets beside it (never a clock net)
-and keeps the A0 mcons within 1 um of it for the next round, which runs in
-a fresh session. Markers left after the fourth round stop the stage. The
-splice step (``flow/lib/a1_splice.py``) puts the new routes and the kept
+steps, and changes no mcon. The connection step (``flow/lib/a1_eco.tcl``)
+takes idle spare gates, those whose inputs are still tied and whose output
+is still on its landing net, near each change's site, moves their pins into
+the changed logic and writes the connected design as DEF. A net that only
+loses pins (most tie nets) keeps its A0 wires less the branch to each
+departed pin, unless its remaining met1 still crosses that pin, a landing
+net that loses its output is dropped, and every other net that changed is
+routed again (``flow/lib/a1_prune.py``). The mcon of each departed pin is
+kept for the net that the pin joins. The routing step
+(``flow/lib/a1_route.py``) reads that DEF in a session of its own and holds
+every other net as fixed special wiring, so that the router can neither rip
+nor move it. Each pin of a changed net leaves the net for that session and
+is replaced by the met1 pads of its A0 mcons, so the router routes met1 to
+met4 between pads and never reaches li1. The step fails if a pin of a
+changed net has no A0 mcon, and if the routed wiring holds an mcon of the
+router's own. A marker that the router leaves on a changed net frees the
+held nets beside it (never a clock net) for the next round, which runs in a
+fresh session. Markers left after the sixth round, or a round that frees no
+held net and meets no new place, stop the stage. The
+splice step (``flow/lib/a1_splice.py``) puts the new routes and the A0
 mcons into the connected DEF, and the last step (``flow/lib/a1_finish.tcl``)
-reads it back and writes the A1 database, DEF, netlists, SDC, LEF and SPEF.
+reads it back and writes the A1 database, DEF and netlist.
 
 Change (a) masks the input of the ``res_cancelled`` register, which sits in
 the engine's part of the die, with the flags one stage ahead of it

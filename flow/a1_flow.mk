@@ -5,7 +5,7 @@ A1_CHANGES ?= a b
 A1_START ?= $(FLOW_BUILD)/6_final.odb
 A1_THREADS ?= 3
 A1_LIMIT ?= 30
-A1_ROUTE_ROUNDS ?= 4
+A1_ROUTE_ROUNDS ?= 6
 A1_ENV = FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(A1_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC="$(FLOW_SDC)" \
 	A1_START=$(A1_START) A1_CHANGES="$(A1_CHANGES)"
 A1_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -62,6 +62,8 @@ $(A1_BUILD)/1_synth.v: $(A1_BUILD)/stamps/a1_synth.inputs
 	SYNTH_DIR=$(A1_BUILD) DESIGN_JSON=$(A1_DESIGN) NUM_WEIGHTS=$(NUM_WEIGHTS) yosys -q -l $(A1_BUILD)/1_synth.log -c flow/synth.tcl
 
 # Spare gates of each change and the layers that differ from A0, each check with an input that must fail
+# A0 lands every spare output on an mcon, so A1 may change met1 to met4 and the vias between them, and no mcon.
+A1_LAYERS := met1 met2 met3 met4 via via2 via3
 a1-check: a1-spares a1-spares-bad a1-layers a1-layers-bad
 
 a1-spares: $(A1_BUILD)/6_final.v
@@ -70,7 +72,7 @@ a1-spares: $(A1_BUILD)/6_final.v
 
 a1-layers: $(A1_BUILD)/6_final.gds
 	set -o pipefail; $(PYTHON_EXE) scripts/a1_layer_compare.py $(FLOW_BUILD)/6_final.gds $< --tech $(A1_LYT) \
-		--threads $(A1_THREADS) | tee $(A1_BUILD)/logs/a1_layers.log
+		--allow "$(A1_LAYERS)" --threads $(A1_THREADS) | tee $(A1_BUILD)/logs/a1_layers.log
 
 # Run a check on a bad case and require each of the case's expected failures
 define a1_expect_failure
@@ -88,7 +90,7 @@ a1-spares-bad:
 	$(call a1_expect_failure,$(PYTHON) scripts/a1_spare_count.py,spare_count_bad,v,--limit $(A1_LIMIT))
 
 a1-layers-bad:
-	$(call a1_expect_failure,$(PYTHON_EXE) scripts/a1_layer_compare.py,layer_compare_bad,txt,--tech $(A1_LYT) --threads 1)
+	$(call a1_expect_failure,$(PYTHON_EXE) scripts/a1_layer_compare.py,layer_compare_bad,txt,--tech $(A1_LYT) --allow "$(A1_LAYERS)" --threads 1)
 
 # Hand-off views of the respin, from its final database as for A0
 .PHONY: handoff-a1

@@ -94,13 +94,22 @@ r15a1   2026-12-25  A1 in r15's make,      +0.298    0          +0.010  0       
                     sign-off killed by
                     the kernel, run
                     again alone, OPEN
+r16     2026-12-25  landing stage on       +0.297    0          +0.009  0         0, 0    1,303,521 (53.0%)
+                    r15's antenna
+                    database, GDS,
+                    sign-off PASS
+r16a1   2026-12-25  A1 trials at A0's      ..        ..         ..                2      ..
+                    mcons on r16's final
+                    database, best
+                    stopped at routing
+                    round 5
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last rows of r10, r11,
-r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15 and r15a1 hold sign-off's figures on its own extraction, and their
+r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15, r15a1 and r16 hold sign-off's figures on its own extraction, and their
 DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.

@@ -12,13 +12,13 @@ synth = "build/a1/1_synth.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
-# A metal-only respin of A0's final database: every routing layer outside mcon, met1 to met4 and the
-# vias between them stays as A0 has it
+# A metal-only respin of A0's final database: every layer outside met1 to met4 and the vias between them stays
+# as A0 has it, mcon too, since A0 lands every spare output on one
 [frozen]
 start = "build/pimc/6_final.odb"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["li1", "via4", "met5"]
-reason = "A1 rewires spare gates of A0's layout and may change only mcon, met1 to met4 and the vias between them."
+layers = ["li1", "mcon", "via4", "met5"]
+reason = "A1 rewires spare gates of A0's layout at the mcons that A0 gave them and may change only met1 to met4 and the vias between them."
 
 # SRAM abstracts with a gate area on every input pin, made by flow/lib/views.tcl
 [[macro]]

@@ -96,7 +96,8 @@ proc nearest_copy {register point} {
     return $best
 }
 
-# Index the idle spare gates: every signal input still on its group's tie net and the output open
+# Index the idle spare gates: every signal input still on its group's tie net and the output on its A0 landing
+# A gate whose output A0 could not land is never taken, since connecting it would need a new mcon.
 set idle_spares [dict create]
 foreach inst [[block] getInsts] {
     if {![string match ${spare_prefix}_*_* [$inst getName]] || [is_scan_flop $inst]
@@ -109,7 +110,8 @@ foreach inst [[block] getInsts] {
             continue
         }
         set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {[$iterm isOutputSignal] && ($net eq "NULL"
+                || [$net getName] ne "[$inst getName]_[[$iterm getMTerm] getName]_landing")} {
             set idle 0
         }
         if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match ${spare_prefix}_*_low [$net getName]])} {
@@ -161,8 +163,8 @@ proc take_spare {change master point site} {
 }
 
 # Move one pin to a net, with dont_touch lifted on the spare and its tie net while the pin moves
-# A net that only loses pins keeps its wires less the branch to each departed pin. A net that gains a pin is
-# routed again whole.
+# A net that only loses pins keeps its wires less the branch to each departed pin, and a landing net that loses
+# its output is dropped. A net that gains a pin is routed again whole.
 set departed_pins {}
 set gained_nets [dict create]
 proc connect_pin {inst pin net} {

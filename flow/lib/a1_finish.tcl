@@ -18,18 +18,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 check_antennas -report_file $build_dir/reports/a1_antenna.rpt
 
-# Write the database and the views
+# Write the database, the DEF that the stream reads and the netlist that the spare count reads
 save_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
-write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
 
 # Report timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
 report_stage_timing a1
 
 # Report the paths through the changed logic in functional mode

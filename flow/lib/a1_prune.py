@@ -15,6 +15,10 @@ args = parser.parse_args()
 
 VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
               "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
+# Half the longer side of an mcon's met1 pad, the met1 spacing and half the met1 width, in database units
+PAD_HALF = 145
+MET1_SPACING = 140
+MET1_HALF_WIDTH = 70
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
 
 
@@ -96,12 +100,21 @@ def crosses(element, box):
 
 
 # Remove the via on each departed pin, then every element left serving only that branch
+# A net left with no pin, such as a spare's landing, is dropped whole, and its mcons go to the list of cut ones.
 def prune(name, statement, boxes):
     head, routed = statement.split("+ ROUTED", 1)
     body = routed.rstrip().rstrip(";")
     if re.search(r"\s\+\s", body):
         fail(f"net {name} has properties after its wiring")
     elements = [parse_element(part.strip()) for part in re.split(r"\s+NEW\s+", " " + body.strip())]
+    if not re.search(r"\(\s*\S+\s+\S+\s*\)", head.split(None, 2)[2] if len(head.split(None, 2)) > 2 else ""):
+        mcons = [element for element in elements if element["kind"] == "via" and element["name"].startswith("L1M1")]
+        if len(mcons) != len(boxes) or not all(any(inside(via["points"][0], box) for box in boxes) for via in mcons):
+            fail(f"net {name} keeps no pin, and its {len(mcons)} mcons do not match its {len(boxes)} departed pins")
+        cut_vias.extend((*via["points"][0], via["name"]) for via in mcons)
+        dropped.append(name)
+        print(f"prune: {name} keeps no pin and is dropped with its {len(elements)} wiring elements")
+        return ""
     neighbours = defaultdict(set)
     for first in range(len(elements)):
         for second in range(first + 1, len(elements)):
@@ -136,9 +149,15 @@ def prune(name, statement, boxes):
     if not kept:
         fail(f"net {name} keeps no wiring")
 
-    # Route the net again whole where its remaining met1 still lies on a departed pin
-    if any(crosses(element, box) for index, element in enumerate(elements) if index not in removed for box in boxes):
-        print(f"prune: {name} still crosses a departed pin on met1 and is routed again whole")
+    # Route the net again whole where its remaining met1 still lies on a departed pin, or near the mcon that the
+    # pin takes to its new net, whose pad the router can't move
+    reach = PAD_HALF + MET1_SPACING + MET1_HALF_WIDTH
+    near = [(x - reach, y - reach, x + reach, y + reach) for index in removed
+            if elements[index]["kind"] == "via" and elements[index]["name"].startswith("L1M1")
+            for x, y in elements[index]["points"][:1]]
+    if any(crosses(element, box) for index, element in enumerate(elements) if index not in removed
+           for box in boxes + near):
+        print(f"prune: {name} still crosses or passes near a departed pin on met1 and is routed again whole")
         reroute.append(name)
         return statement
     for index in removed:
@@ -152,6 +171,7 @@ def prune(name, statement, boxes):
 # Read the departed pins
 reroute = []
 cut_vias = []
+dropped = []
 departed = defaultdict(list)
 with open(args.pins) as pins:
     for line in pins:
@@ -176,6 +196,7 @@ for index, statement in enumerate(statements):
 if set(departed) - done:
     fail(f"nets not found: {' '.join(sorted(set(departed) - done))}")
 
+statements = [statement for statement in statements if statement]
 section = f"NETS {len(statements)} ;\n" + "".join(statements) + "END NETS\n"
 with open(args.output, "w") as output:
     output.write(text[:match.start()] + section + text[match.end():])
@@ -183,4 +204,5 @@ with open(args.cut, "w") as vias:
     vias.write("".join(f"{x} {y} {name}\n" for x, y, name in cut_vias))
 with open(args.reroute, "w") as names:
     names.write("".join(f"{name}\n" for name in reroute))
-print(f"prune: wrote {args.output} with {len(done) - len(reroute)} nets pruned and {len(reroute)} to route again")
+print(f"prune: wrote {args.output} with {len(done) - len(reroute) - len(dropped)} nets pruned, {len(dropped)} dropped "
+      f"and {len(reroute)} to route again")

@@ -9,6 +9,9 @@ import odb
 import openroad
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wires import wire_patches, wire_shapes  # noqa: E402
+
 build_dir = os.environ.get("FLOW_BUILD", "build/a1")
 connected_def = f"{build_dir}/a1_pruned.def"
 routed_def = f"{build_dir}/a1_routed.def"
@@ -27,6 +30,7 @@ design.evalTclString("source flow/lib/load.tcl; source flow/$block_name/route.tc
 design.evalTclString("set_thread_count $a1_thread_count; read_physical_views")
 design.evalTclString(f"read_def {connected_def}")
 block = openroad.get_db_block()
+db_tech = tech.getDB().getTech()
 changed = set()
 for listed in ("a1_nets.txt", "a1_reroute.txt", "a1_freed.txt"):
     if listed == "a1_freed.txt" and not os.path.exists(f"{build_dir}/{listed}"):
@@ -34,17 +38,6 @@ for listed in ("a1_nets.txt", "a1_reroute.txt", "a1_freed.txt"):
     with open(f"{build_dir}/{listed}") as names:
         changed.update(name for name in names.read().split() if name)
 log(f"read {connected_def}, {len(changed)} nets to route")
-
-
-# Walk the shapes of a routed net
-def wire_shapes(wire):
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            yield shape.shape
 
 
 def is_mcon(via):
@@ -62,13 +55,13 @@ for name in sorted(changed):
     if net.getWire() is not None:
         for item in wire_shapes(net.getWire()):
             if item.isVia() and is_mcon(item.getTechVia()):
-                a0_mcons.append((*item.getViaXY(), item.getTechVia(), "wire"))
+                a0_mcons.append((*item.getViaXY(), item.getTechVia()))
         odb.dbWire.destroy(net.getWire())
 with open(f"{build_dir}/a1_cut_vias.txt") as cut:
     for line in cut:
         if line.strip():
             x, y, name = line.split()
-            a0_mcons.append((int(x), int(y), tech.getDB().getTech().findVia(name), "cut"))
+            a0_mcons.append((int(x), int(y), db_tech.findVia(name)))
 
 
 # Hold every other routed net as special wiring, so that routing can neither rip nor move it
@@ -84,6 +77,11 @@ def hold(net):
         else:
             odb.dbSBox.create(special, item.getTechLayer(), item.xMin(), item.yMin(),
                               item.xMax(), item.yMax(), "NONE")
+        count += 1
+
+    # Hold the patches too, which the path walk leaves out
+    for layer, *box in wire_patches(wire):
+        odb.dbSBox.create(special, db_tech.findLayer(layer), *box, "NONE")
         count += 1
     odb.dbWire.destroy(wire)
     net.setSpecial()
@@ -122,36 +120,13 @@ def pin_under(x, y):
     return found
 
 
-# Keep an A0 mcon only where its li1 square stands outside its pin
-# Removing such an mcon would change the li1 mask, so its met1 pad stands in for the pin and the router must
-# reach the pin through it. Every other A0 mcon of a changed net is dropped, and the router places new ones
-# inside the pins. Kept pads of different nets closer than the met1 spacing are reported, because no route
-# can separate them.
+# Keep every A0 mcon of a changed net, and let its met1 pad stand in for the pin
+# The pin itself leaves the net, so the router can reach it only through that pad and drops no mcon of its
+# own: mcon and li1 stay as A0 drew them. A pin of a changed net with no A0 mcon under it fails the stage.
 kept = []
-lost = []
 met1 = tech.getDB().getTech().findLayer("met1")
 met1_spacing = met1.getSpacing()
 taken = {}
-
-
-def uncovered(box, rects):
-    pieces = [box]
-    for x0, y0, x1, y1 in rects:
-        left = []
-        for a0, b0, a1, b1 in pieces:
-            if a1 <= x0 or a0 >= x1 or b1 <= y0 or b0 >= y1:
-                left.append((a0, b0, a1, b1))
-                continue
-            if a0 < x0:
-                left.append((a0, b0, x0, b1))
-            if a1 > x1:
-                left.append((x1, b0, a1, b1))
-            if b0 < y0:
-                left.append((max(a0, x0), b0, min(a1, x1), y0))
-            if b1 > y1:
-                left.append((max(a0, x0), y1, min(a1, x1), b1))
-        pieces = left
-    return pieces
 
 
 def via_boxes(via, layer, x, y):
@@ -159,51 +134,69 @@ def via_boxes(via, layer, x, y):
             for box in via.getBoxes() if box.getTechLayer().getName() == layer]
 
 
-def near_marker(x, y):
-    return any(x0 - reach <= x <= x1 + reach and y0 - reach <= y <= y1 + reach for x0, y0, x1, y1 in marker_boxes)
+def near(first, second, spacing):
+    return max(second[0] - first[2], first[0] - second[2], second[1] - first[3], first[1] - second[3]) < spacing
 
 
-def keep_mcon(x, y, via, origin):
+# Pads of one net that touch become one pin, since the global router can't take overlapping pins
+def take_pin(x, y):
     pins = pin_under(x, y)
     if len(pins) != 1:
-        log(f"WARNING A0's mcon at ({x}, {y}) lies on {len(pins)} pins and is not kept")
-        lost.append((x, y))
-        return
+        sys.exit(f"[flow] ERROR A0's mcon at ({x}, {y}) lies on {len(pins)} pins")
     iterm = pins[0]
     net = iterm.getNet() or taken.get(iterm.getId())
     if net.getName() not in changed:
         sys.exit(f"[flow] ERROR A0's mcon at ({x}, {y}) is on held net {net.getName()}")
-    pin_rects = [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
-                 for layer, rect in iterm.getGeometries() if layer.getName() == "li1"]
-    stands_out = any(uncovered(square, pin_rects) for square in via_boxes(via, "li1", x, y))
-    if not stands_out and not (origin == "wire" and near_marker(x, y)):
-        return
-    term = odb.dbBTerm.create(net, f"a1_mcon_{len(kept)}")
-    term.setSigType("SIGNAL")
-    term.setIoType("INOUT")
-    pin = odb.dbBPin.create(term)
-    for pad in via_boxes(via, "met1", x, y):
-        odb.dbBox.create(pin, met1, *pad)
-    pin.setPlacementStatus("FIRM")
     if iterm.getNet() is not None:
         taken[iterm.getId()] = net
         iterm.disconnect()
-    kept.append((net.getName(), x, y, via.getName(), via_boxes(via, "met1", x, y)))
+    return net
 
 
-# Markers that earlier rounds left near a pin keep A0's mcons on that net's own pins nearby
-# The router then lands where A0 did, beside held wires that its own access points can't clear.
+unique = {(x, y, via.getName()): via for x, y, via in a0_mcons}
+groups = defaultdict(list)
+for (x, y, _), via in sorted(unique.items()):
+    groups[take_pin(x, y).getName()].append((x, y, via, via_boxes(via, "met1", x, y)))
+
+for name, members in sorted(groups.items()):
+    net = block.findNet(name)
+    parent = list(range(len(members)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for first in range(len(members)):
+        for second in range(first + 1, len(members)):
+            if any(near(a, b, 1) for a in members[first][3] for b in members[second][3]):
+                parent[root(first)] = root(second)
+    components = defaultdict(list)
+    for index, member in enumerate(members):
+        components[root(index)].append(member)
+    for component in components.values():
+        term = odb.dbBTerm.create(net, f"a1_mcon_{len(kept)}")
+        term.setSigType("SIGNAL")
+        term.setIoType("INOUT")
+        pin = odb.dbBPin.create(term)
+        for box in sorted({box for _, _, _, boxes in component for box in boxes}):
+            odb.dbBox.create(pin, met1, *box)
+        pin.setPlacementStatus("FIRM")
+        for x, y, via, boxes in component:
+            kept.append((name, x, y, via.getName(), boxes))
+bare = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for name in sorted(changed)
+        for iterm in block.findNet(name).getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+if bare:
+    sys.exit(f"[flow] ERROR {len(bare)} pins of changed nets have no A0 mcon: {' '.join(bare[:10])}")
+log(f"kept all {len(kept)} A0 mcons on the changed nets as pads for the router")
+
+# Read the places of markers that earlier rounds left
 reach = block.getDbUnitsPerMicron()
 marker_boxes = []
 if os.path.exists(f"{build_dir}/a1_markers.txt"):
     with open(f"{build_dir}/a1_markers.txt") as boxes:
         marker_boxes = [tuple(int(value) for value in line.split()) for line in boxes if line.strip()]
-
-unique = {(x, y, via.getName()): (via, origin) for x, y, via, origin in a0_mcons}
-for (x, y, _), (via, origin) in unique.items():
-    keep_mcon(x, y, via, origin)
-log(f"kept {len(kept)} of {len(unique)} A0 mcons on the changed nets, those whose li1 stands outside the pin "
-    f"or near {len(marker_boxes)} earlier markers; {len(lost)} on no single pin")
 
 # Report kept pads of different nets that stand too close
 for index, (name, x, y, _, pads) in enumerate(kept):
@@ -219,15 +212,13 @@ for index, (name, x, y, _, pads) in enumerate(kept):
                         f"stand {max(gap_x, gap_y)} apart")
 
 # Route the changed nets on met1 to met4 around the held wiring
-# Every new mcon must lie inside its pin, because li1 stays as A0 drew it.
 design.evalTclString("set_routing_layers -signal $signal_layers")
 
 
 def route():
     report = f"{build_dir}/reports/a1_drc.rpt"
     design.evalTclString(f"global_route -allow_congestion -congestion_report_file {build_dir}/reports/a1_congestion.rpt")
-    design.evalTclString("detailed_route -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 "
-                         f"-droute_end_iter $a1_route_end_iteration -output_drc {report} -verbose 1")
+    design.evalTclString(f"detailed_route -droute_end_iter $a1_route_end_iteration -output_drc {report} -verbose 1")
     log(f"detailed route done after {time.time() - started:.0f} s")
     found = []
     with open(report) as lines:
@@ -275,6 +266,16 @@ if boxes:
         places.write("".join(" ".join(str(value) for value in box) + "\n" for box in sorted(new_boxes)))
     log(f"wrote {build_dir}/a1_freed.txt and a1_markers.txt, route again with those nets and mcons")
     sys.exit(3)
+
+# Check that the router dropped no mcon of its own
+new_mcons = []
+for name in sorted(changed):
+    wire = block.findNet(name).getWire()
+    if wire is None:
+        sys.exit(f"[flow] ERROR changed net {name} has no wiring after routing")
+    new_mcons += [(name, *item.getViaXY()) for item in wire_shapes(wire) if item.isVia() and is_mcon(item.getTechVia())]
+if new_mcons:
+    sys.exit(f"[flow] ERROR the router dropped {len(new_mcons)} mcons of its own, the first on {new_mcons[0]}")
 
 # Write the routed nets and the mcons that the splice puts back on them
 with open(f"{build_dir}/a1_routed_nets.txt", "w") as names:

@@ -22,13 +22,14 @@ figures below hold for both. The RTL is frozen at commit 33b9d40, with one
 change since (de4cb2c), and the die is 2,788.28 x 1,992.00 um
 (5,554,253.76 um2).
 
-Respin A1 is not signed off, because sign-off's frozen check counts every
-mcon that A1 adds as a li1 change, which is listed as a fault of that
-check. Everything else passes. Its ECO stage, on A0's final database,
-routes with no marker, uses 13 and 28 spare gates and changes no layer but
-mcon, met1 to met4 and their vias in the GDS.
-In run r15 its sign-off gives SIGNOFF OPEN with that single row open
-(29 checks pass), as in run r14a1c (`runs/r14_a1_closure.rst`).
+Respin A1 is not signed off. In release 1.0 its sign-off ended open on
+the frozen check's count of li1 changes, because every spare output was open
+in A0 and A1 had to drop a new mcon on each spare it used. Release 1.1,
+which is not yet made, moves those mcons into A0 (see below), so that A1
+changes met1 to met4 and the vias between them alone. A0 with the new
+landings gives SIGNOFF PASS with every figure of release 1.0 (run r16), but
+A1's ECO stage does not yet route clean at A0's mcons, so the present
+commit builds no A1 database (`signoff/pending`).
 
 ## Targets
 
@@ -56,15 +57,49 @@ Figures for the bench come from the bench runs of r15's sign-off on the
 committed RTL. Flow figures come from the runs in
 [runs/README.rst](runs/README.rst).
 
+## Release 1.1, in progress
+
+Release 1.1 is to sign off both revisions. What has landed for it:
+
+* A landing stage (`flow/lib/landing.py`, between the antenna and
+  finishing stages) gives every open spare gate output an mcon inside its
+  li1 pin and a met1 pad, so that a respin can connect a spare at met1 and
+  above. In run r16, on r15's antenna database, it landed 2,797 of the
+  3,011 outputs. The other 214 lie under A0 wires, are marked in the
+  database and are never offered to an ECO. Every stage before it repeats
+  release 1.0, and A0's sign-off on the landed database gave SIGNOFF PASS
+  with 30 checks and the figures of the table above
+  (`runs/r16_spare_landings.rst`).
+* A1's ECO stage connects each spare at its landing and each moved pin at
+  its A0 mcon, lets the router reach them only through their met1 pads and
+  fails if the routed wiring holds an mcon of its own. The frozen table of
+  `signoff/pimc_a1.toml` keeps li1 and mcon, and the layer comparison
+  allows met1 to met4 and via to via3 only. Its best trial (r16e) stopped
+  after five routing rounds with 2 markers (66, 15, 12, 6, 2), so no A1
+  database has been built this way and A1's sign-off has not run on it.
+* The testbench's `resets` run is corrected in `tb/` for both revisions.
+* `make signoff` runs A1's sign-off after A0's and records the memory peak
+  and wall time of each.
+
+No `make signoff` of the present commit has run from a clean checkout, and
+no release run of 1.1 has been made.
+
 ## Release 1.0
 
 Release 1.0 is commit f8cb27a. Run r15 built it from a clean checkout with
 one `make signoff SIGNOFF_FLAGS=--record`, and then ran `signoff run
 --release` on both configurations (`runs/r15_release.rst`). Later commits
 change only documents and run records. That `make signoff` ended with
-status 2, because the kernel killed A1's sign-off for memory while a
-release run stood beside it. `make signoff-a1` then ran A1's sign-off and
-checks again in the same checkout and passed. The release contains:
+status 2, because the kernel killed A1's sign-off for memory. A release run
+stood beside it then, but that is not the whole cause: a later `make
+signoff` of a clean clone of 313b9af (documents only on top of f8cb27a),
+with nothing else running, also ended with status 2 after 3 h 39 min, when
+the kernel killed A1's sign-off after its power check while A0's DRC ran
+(`Out of memory: Killed process ... anon-rss:14893532kB`, 44 GB in use).
+The recipe of release 1.0 runs the two sign-offs side by side, and their
+peaks together can exceed the machine's 47 GB. In r15, `make signoff-a1`
+then ran A1's sign-off and checks again in the same checkout and passed.
+The release contains:
 
 * revision A0: the frozen RTL and testbench, the reference model, the
   constraints of both modes and the flow that builds the signed-off
@@ -107,6 +142,23 @@ Closed:
   each of their bad twins fails. `signoff/pending` holds no A0 row.
 * The clock report (`make clock-report`) measures insertion, skew and clock
   pin slew of both trees at each corner, and its bad twin fails.
+* The testbench's `resets` run reads `UPDATES0` before each AXI reset and
+  again NE+N+30 cycles after its release, the longest that an update which
+  committed before the reset can take to be counted, and allows one more
+  update. The correction, which release 1.0 applied to A1 alone as a
+  patch, is in `tb/` for both revisions, and a copy of the RTL that counts
+  each branch-0 update twice fails the run.
+* The routed repair stage names its congestion report at the start of each
+  incremental route. Given at the end, the name dangled, and the next start
+  wrote the report to a file named with a control character in the
+  checkout.
+* Spare output landings (`make landing`, `runs/r16_spare_landings.rst`):
+  2,797 of the 3,011 spare gate outputs carry an mcon and a met1 pad in A0,
+  2,308 of them with room for a via to met2. The 214 others lie under A0
+  wires, are marked in the database and are never offered to an ECO. On
+  r15's antenna database, A0 with the landings gives SIGNOFF PASS with 30
+  checks and every figure of r15, and the floorplan check, the scan shift,
+  the four-state run and the clock report pass on it.
 * Integration notes for the chip team in `doc/integration.rst`.
 * The hand-off views of A0 (`make handoff`), built from r14's signed-off
   database and read back in new sessions (`doc/integration.rst`), and built
@@ -137,48 +189,34 @@ Open:
 * The routed repair stage keeps a layer RC table of its own for all three
   corners, beside `flow/pimc/layer_rc.tcl`, which the generator writes for
   ss and ff only. Both are fits to r12's extraction and differ by up to 5%.
-  The incremental global route of that stage also leaves its congestion
-  report in a file with a control character for a name in the checkout.
-* Respin A1 is not signed off. Run r15, on its own A0 database, repeated
-  run r14a1c exactly. Its ECO stage routes
-  with no marker in three rounds, uses 13 spare gates for change (a) and 28
-  for change (b), and the layer comparison finds differences only on mcon,
-  met1 to met4 and their vias. Its sign-off passes every check but one:
-  setup and hold at every corner (+0.298 ns at ss, +0.010 ns at ff), slew
-  and capacitance, equivalence with the resynthesized patched RTL, the RTL
-  comparison, the bench, gate-level simulation, coverage, mutants, routing,
-  DRC, LVS, power and the IR drop. The scan shift and the four-state run
-  pass on its database (`runs/r14_a1_closure.rst`, `runs/r15_release.rst`).
-* The frozen check is a fault of `signoff` for this respin: it counts every
-  mcon that A1 adds as a li1 change (116), because an mcon via has li1 as
-  its bottom layer, so no [frozen] table can keep li1 while mcon changes.
-  `make a1-layers`, the project's layer comparison of the two GDS, stands
-  in and finds no li1 difference. This row is the only one in
-  `signoff/pending`, and sign-off of A1 ends in SIGNOFF OPEN.
-* The (b)-alone build (`A1_CHANGES=b`, run r14a1d) routes with no marker,
-  uses 28 spare gates, passes the layer comparison and passes every check
-  of its sign-off but the frozen check's li1 count (87).
-* The `resets` run of the frozen A0 testbench reads `UPDATES0` right after
-  an AXI reset and requires it to stay, which is wrong when an update
-  committed just before the reset, because such an update runs to its end
-  and is counted there. The A1 netlist met that case. The A1 testbench
-  takes the corrected run from `eco/a1_testbench.patch`, and the A0
-  testbench keeps the fault. No A0 run has met it.
+* Respin A1 is not signed off. In release 1.0 (runs r14a1c and r15) its
+  ECO stage routed with no marker in three rounds, used 13 spare gates for
+  change (a) and 28 for change (b), and its sign-off passed every check but
+  the frozen check's li1 count (116 new mcons), because A0 left every spare
+  output open. With the landings of release 1.1 the ECO stage adds no mcon,
+  but its routing step does not yet end clean: in r16e, two markers stayed
+  after five rounds, one beside change (b)'s `a21oi` for `res_q0` and one
+  within a net of change (a) that is routed again whole
+  (`runs/r16_spare_landings.rst`). A net that gains a spare pin is routed
+  again whole and must then reach each of its old pins through a lone pad,
+  which is where most markers stood. Routing such nets only to their new
+  pins, and weighing a spare's pad access when the connection step chooses
+  it, are the next steps. `signoff/pending` lists the miss.
+* The (b)-alone build (`A1_CHANGES=b`) has not run at A0's mcons.
 * The hand-off views of A1 (`make handoff-a1`) are built from run r14a1c's
   database and read back in OpenSTA at +0.298 ns setup at ss and +0.010 ns
   hold at ff. Run r15 built them again from its identical database, and
   every view but the SPEF files' date line is byte-identical.
-* `make signoff` runs A1's sign-off beside A0's. One sign-off process of
-  this block holds up to 15 GB, and its DRC and LVS jobs about 5 GB each,
-  so two at once can exhaust 47 GB. In r15 they overlapped for about 14
-  minutes without harm. A third sign-off, started beside them by hand, made
-  the kernel kill A1's sign-off, which was then run again alone by `make
-  signoff-a1` in the same checkout (`runs/r15_release.rst`). Running the
-  two sign-offs one after the other would cost about 40 minutes and has not
-  been tried in a full run.
+* `make signoff` now runs A1's sign-off only after A0's has ended, and
+  `scripts/memory_peak.sh` writes the peak memory and wall time of each
+  sign-off and of the whole run to `build/signoff/memory.log`. A0's
+  sign-off alone, beside A1's ECO stage, peaked at 38.7 GB in use on the
+  machine in run r16 (45 min 36 s). The new recipe has not yet run whole
+  from a clean checkout.
 * At the release bars (`signoff run --release`, run r15), A0 gives SIGNOFF
   PASS with 30 checks and A1 gives SIGNOFF FAIL on the frozen check's li1
-  count alone, with its other 30 checks passing.
+  count alone, with its other 30 checks passing. No release run of the
+  landed A0 has been made.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
@@ -223,10 +261,11 @@ Other targets:
 | `make bench` | the testbench through `signoff` |
 | `make synth` | `build/pimc/1_synth.v` and its cell count per unit |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds` |
-| `make eco`, `make antenna` | the routed repair stage on the detailed route (corner extraction, port register clocks, clock pin slew at tt, slew, setup and hold repair, new nets timed on their global routes, reroute of the touched nets) and the antenna repair after it; the final database is finished from them |
+| `make eco`, `make antenna` | the routed repair stage on the detailed route (corner extraction, port register clocks, clock pin slew at tt, slew, setup and hold repair, new nets timed on their global routes, reroute of the touched nets) and the antenna repair after it |
+| `make landing` | an mcon and a met1 pad on every open spare gate output, after the antenna stage; the final database is finished from it |
 | `make handoff`, `make handoff-a1` | the hand-off views of A0 in `build/pimc/handoff`, or of A1 in `build/a1/handoff`: GDS, LEF with the monitor area open on met1 to met3, netlists without and with supply pins, and SPEF and Liberty at each corner and SDC for each mode (`doc/integration.rst`) |
-| `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below, for A0 and then A1; A1's synthesis runs beside A0's flow, and A1's ECO stage and sign-off beside A0's sign-off, at `SIGNOFF_A1_JOBS` (6) and `SIGNOFF_A0_JOBS` (8) jobs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make check-floorplan` | utilization, keep-out (cells and met1 to met3 wires), pin edges, macro orientations, routing layers, spare share and reach, spare flops and chains |
+| `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below, for A0 and then A1; A1's synthesis runs beside A0's flow and A1's ECO stage beside A0's sign-off, and A1's sign-off (`SIGNOFF_A1_JOBS`, 6) starts when A0's (`SIGNOFF_A0_JOBS`, 8) has ended; the memory peak and wall time of each go to `build/signoff/memory.log`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make check-floorplan` | utilization, keep-out (cells and met1 to met3 wires), pin edges, macro orientations, routing layers, spare share and reach, spare flops and chains, and on a routed database the spare output landings |
 | `make clock-report` | insertion delay, skew and clock pin slew of both trees at each corner, on sign-off's extraction in `make signoff`; `clock-report-bad` must fail |
 | `make a1-rtl`, `make a1`, `make a1-check` | the A1 RTL and bench with the patches of `eco/` applied to a copy (`A1_CHANGES=b` for change (b) alone), the A1 ECO stage on A0's final database, and the spare count and layer comparison with their bad cases |
 | `make scan-shift`, `make four-state` | the scan shift simulation through all 16 chains, and the four-state Icarus run of the netlist after reset; each has a `-bad` twin that must fail |
