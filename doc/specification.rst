@@ -706,7 +706,8 @@ nor move it. Each pin of a changed net leaves the net for that session and
 is replaced by the met1 pads of its A0 mcons, so the router routes met1 to
 met4 between pads and never reaches li1. The step fails if a pin of a
 changed net has no A0 mcon, and if the routed wiring holds an mcon of the
-router's own. A marker that the router leaves on a changed net frees the
+router's own. Each round gives the router 64 passes, because a lone pad
+takes more of them than a pin. A marker that the router leaves on a changed net frees the
 held nets beside it (never a clock net) for the next round, which runs in a
 fresh session. Markers left after the sixth round, or a round that frees no
 held net and meets no new place, stop the stage. The

@@ -112,7 +112,7 @@ r16c        pads with the A0 met1 on them joined to the pin       global route f
                                                                   (overlapping pins)
 r16d        as r16c, touching pads of a net as one pin            68, stopped
 r16e        pads, touching pads of a net as one pin, six rounds   66, 15, 12, 6, 2, stopped
-r16f        as r16e, 64 router iterations a round                 unfinished (below)
+r16f        as r16e, 64 router iterations a round                 8, unfinished
 r16g        as r16e, one pin for each pad                         66, 15, stopped
 ==========  ====================================================  ========================
 
@@ -148,8 +148,16 @@ held, and weighing the room around a spare's pads when the connection step
 chooses it, are the changes that these markers call for. Neither has been
 tried.
 
-r16f, with 64 router iterations a round, spent over an hour in its first
-round, and its outcome is not known.
+r16f gave the router 64 passes a round in place of 20, as the detailed
+route stage of A0 has. Its first round took 52 minutes and left 8 markers,
+against 66 in r16e, and 7 of them stood beside held nets that the next
+round frees::
+
+    [flow] 8 markers, 8 places on changed nets, 7 held nets beside them
+
+The flow now takes 64 passes (``a1_route_end_iteration`` in
+``flow/pimc/a1.tcl``). r16f's later rounds had not ended when this record
+was written, so whether it routes clean is not known.
 
 What failed or went unchecked
 -----------------------------

@@ -5,9 +5,10 @@ set a1_start_odb [expr {[info exists ::env(A1_START)] ? $::env(A1_START) : "buil
 set a1_changes [expr {[info exists ::env(A1_CHANGES)] ? $::env(A1_CHANGES) : "a b"}]
 # The ECO reroutes a few dozen nets, but detailed routing still builds pin access over the whole block.
 set a1_thread_count 3
-# Markers that outlast a few passes stand beside held wires, which only a further round with those nets freed
-# can clear.
-set a1_route_end_iteration 20
+# Markers that outlast the passes of a round stand beside held wires, which only a further round with those
+# nets freed can clear. Reaching lone pads takes the router more passes than reaching pins: the first round
+# left 66 markers after 20 passes and 8 after 64 (runs r16e and r16f).
+set a1_route_end_iteration 64
 
 # Change (a): the residual flag that lets an update commit, the gain-step flags a stage ahead of it and the
 # running update's branch

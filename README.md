@@ -74,9 +74,11 @@ Release 1.1 is to sign off both revisions. What has landed for it:
   its A0 mcon, lets the router reach them only through their met1 pads and
   fails if the routed wiring holds an mcon of its own. The frozen table of
   `signoff/pimc_a1.toml` keeps li1 and mcon, and the layer comparison
-  allows met1 to met4 and via to via3 only. Its best trial (r16e) stopped
-  after five routing rounds with 2 markers (66, 15, 12, 6, 2), so no A1
-  database has been built this way and A1's sign-off has not run on it.
+  allows met1 to met4 and via to via3 only. A finished trial (r16e, 20
+  router passes a round) stopped after five routing rounds with 2 markers
+  (66, 15, 12, 6, 2). With 64 passes a round, which the flow now takes, the
+  first round left 8 markers (r16f), and its later rounds had not ended. No
+  A1 database has been built this way, and A1's sign-off has not run on one.
 * The testbench's `resets` run is corrected in `tb/` for both revisions.
 * `make signoff` runs A1's sign-off after A0's and records the memory peak
   and wall time of each.
