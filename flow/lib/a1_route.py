@@ -234,6 +234,8 @@ def route():
 
 
 # Name the held nets that a marker finds beside a changed net, and note where the marker lies
+# A net with one pin, such as an idle spare's landing, is never freed: there is nothing to route, and
+# freeing it would lose its wiring.
 # A held net can't give way, so a changed net that finds no legal path beside it keeps its marker. The make
 # rule then runs this script again with those nets routed too, and with A0's mcons kept near the marker,
 # because the router takes no new pin after its first run in a session. Clock nets stay held, so that the
@@ -251,7 +253,8 @@ for sources, box in markers:
     for name in names:
         net = block.findNet(name)
         if name not in changed and net is not None and net.isSpecial() \
-                and net.getSigType() not in ("POWER", "GROUND", "CLOCK"):
+                and net.getSigType() not in ("POWER", "GROUND", "CLOCK") \
+                and len(net.getITerms()) + len(net.getBTerms()) > 1:
             freed.add(name)
 new_boxes = boxes - set(marker_boxes)
 log(f"{len(markers)} markers, {len(boxes)} places on changed nets, {len(freed)} held nets beside them")
