@@ -98,11 +98,11 @@ r16     2026-12-25  landing stage on       +0.297    0          +0.009  0       
                     r15's antenna
                     database, GDS,
                     sign-off PASS
-r16a1   2026-12-25  A1 trials at A0's      ..        ..         ..                2      ..
+r16a1   2026-12-25  A1 trials at A0's      ..        ..         ..                0      ..
                     mcons on r16's final
-                    database, best
-                    stopped at routing
-                    round 5
+                    database; r16f clean
+                    in 3 rounds, frozen
+                    check PASS
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave

@@ -112,7 +112,7 @@ r16c        pads with the A0 met1 on them joined to the pin       global route f
                                                                   (overlapping pins)
 r16d        as r16c, touching pads of a net as one pin            68, stopped
 r16e        pads, touching pads of a net as one pin, six rounds   66, 15, 12, 6, 2, stopped
-r16f        as r16e, 64 router iterations a round                 8, unfinished
+r16f        as r16e, 64 router passes a round                     8, 1, 0 (third by hand)
 r16g        as r16e, one pin for each pad                         66, 15, stopped
 ==========  ====================================================  ========================
 
@@ -155,15 +155,57 @@ round frees::
 
     [flow] 8 markers, 8 places on changed nets, 7 held nets beside them
 
-The flow now takes 64 passes (``a1_route_end_iteration`` in
-``flow/pimc/a1.tcl``). r16f's later rounds had not ended when this record
-was written, so whether it routes clean is not known.
+Its second round left 1 marker and its third none, but the third session
+stopped on its own check::
+
+    [flow] 0 markers, 0 places on changed nets, 0 held nets beside them
+    [flow] ERROR changed net spare_448_7_Y_landing has no wiring after routing
+
+A marker of the first rounds had freed the landing net of an idle spare,
+which has one pin and nothing to route, so its pad lost its wiring. The
+routing step now never frees a net with one pin (commit d21848d), and the
+flow takes 64 passes (``a1_route_end_iteration`` in ``flow/pimc/a1.tcl``).
+The third round was run again by hand in r16f's folder with that net held,
+and the splice, finishing and stream steps after it by hand as ``make a1``
+runs them::
+
+    [flow] 0 markers, 0 places on changed nets, 0 held nets beside them
+    [flow] wrote build/a1/a1_routed.def, 133 nets routed, 784 of A0's mcons kept
+    [flow] change (a): worst setup slack through its gates at ss_100C_1v60 9.099 ns
+    [flow] change (b): worst setup slack through its gates at ss_100C_1v60 4.115 ns
+
+On that A1 database, sign-off's frozen check alone (``signoff run
+signoff/pimc_a1.toml --only frozen``) passed all 11 items, with li1 and
+mcon frozen and no ``except``::
+
+    PASS  frozen       11 of 11 items passed, 165 s
+
+Before, in release 1.0, the same check had counted 116 li1 changes. The
+spare count gave 13 gates for change (a) and 28 for change (b), as in
+release 1.0, and the layer comparison, with met1 to met4 and via to via3
+allowed, passed. Its lines for the lower layers (every other layer shows
+no difference)::
+
+    li1.drawing       67/20          0       0.00       0
+    mcon.drawing      67/44          0       0.00       0
+    met1.drawing      68/20       1104    1000.56       0
+    via.drawing       68/44       1330      29.86       0
+    met2.drawing      69/20        838    1437.00       0
+    via2.drawing      69/44        310      12.36       0
+    met3.drawing      70/20        197     946.13       0
+    via3.drawing      70/44         77       3.08       0
+    met4.drawing      71/20         40     689.23       0
+    layers: PASS differences only on met1 met2 met3 met4 via via2 via3
+
+This A1 was not built by one ``make a1`` with the committed scripts. Its
+first two rounds freed the landing net that the committed step would have
+held, so a fresh run can route differently.
 
 What failed or went unchecked
 -----------------------------
 
-* No A1 database was built at A0's mcons, so A1's sign-off, spare count,
-  layer comparison, scan shift and four-state run did not run on one.
+* A1's full sign-off, scan shift, four-state run and clock report did not
+  run on r16f's A1, and no ``make a1`` of the committed scripts has run.
 * The (b)-alone build was not run.
 * No ``make signoff`` of a clean checkout was run with the new recipe, so
   its memory peak and wall time are not measured whole.

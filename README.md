@@ -29,7 +29,9 @@ which is not yet made, moves those mcons into A0 (see below), so that A1
 changes met1 to met4 and the vias between them alone. A0 with the new
 landings gives SIGNOFF PASS with every figure of release 1.0 (run r16), but
 A1's ECO stage does not yet route clean at A0's mcons, so the present
-commit builds no A1 database (`signoff/pending`).
+A1's ECO stage has routed clean at A0's mcons only in a trial finished by
+hand (r16f), whose frozen check passes with li1 and mcon unchanged, and A1's
+full sign-off has not run (`signoff/pending`).
 
 ## Targets
 
@@ -74,11 +76,14 @@ Release 1.1 is to sign off both revisions. What has landed for it:
   its A0 mcon, lets the router reach them only through their met1 pads and
   fails if the routed wiring holds an mcon of its own. The frozen table of
   `signoff/pimc_a1.toml` keeps li1 and mcon, and the layer comparison
-  allows met1 to met4 and via to via3 only. A finished trial (r16e, 20
-  router passes a round) stopped after five routing rounds with 2 markers
-  (66, 15, 12, 6, 2). With 64 passes a round, which the flow now takes, the
-  first round left 8 markers (r16f), and its later rounds had not ended. No
-  A1 database has been built this way, and A1's sign-off has not run on one.
+  allows met1 to met4 and via to via3 only. With 20 router passes a round
+  (r16e), routing stopped after five rounds with 2 markers. With 64 passes,
+  which the flow now takes, trial r16f routed clean in three rounds (8, 1,
+  0 markers; the third repeated by hand after a fix). On that A1, the
+  frozen check passed with li1 and mcon frozen (0 changes, 116 in release
+  1.0), the layer comparison found differences only on met1 to met4 and
+  via to via3, and the spare count gave 13 and 28 gates. A1's full sign-off
+  has not run, and no `make a1` of the committed scripts has run.
 * The testbench's `resets` run is corrected in `tb/` for both revisions.
 * `make signoff` runs A1's sign-off after A0's and records the memory peak
   and wall time of each.
@@ -195,15 +200,13 @@ Open:
   ECO stage routed with no marker in three rounds, used 13 spare gates for
   change (a) and 28 for change (b), and its sign-off passed every check but
   the frozen check's li1 count (116 new mcons), because A0 left every spare
-  output open. With the landings of release 1.1 the ECO stage adds no mcon,
-  but its routing step does not yet end clean: in r16e, two markers stayed
-  after five rounds, one beside change (b)'s `a21oi` for `res_q0` and one
-  within a net of change (a) that is routed again whole
+  output open. With the landings of release 1.1 the ECO stage adds no mcon.
+  Its routing step needed 64 router passes a round to end clean, and did so
+  once, in trial r16f, whose third round was repeated by hand after a fix
   (`runs/r16_spare_landings.rst`). A net that gains a spare pin is routed
-  again whole and must then reach each of its old pins through a lone pad,
-  which is where most markers stood. Routing such nets only to their new
-  pins, and weighing a spare's pad access when the connection step chooses
-  it, are the next steps. `signoff/pending` lists the miss.
+  again whole and must then reach each old pin through a lone pad, which is
+  where most markers stood. A fresh `make a1`, A1's full sign-off and its
+  release run are the next steps. `signoff/pending` lists the miss.
 * The (b)-alone build (`A1_CHANGES=b`) has not run at A0's mcons.
 * The hand-off views of A1 (`make handoff-a1`) are built from run r14a1c's
   database and read back in OpenSTA at +0.298 ns setup at ss and +0.010 ns
