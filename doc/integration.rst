@@ -544,7 +544,10 @@ the flow constraints, which are the functional ones with ``scan_en``
 released and ``test_mode`` held at 0. The models therefore hold the scan
 arcs as well as the functional ones, and ``test_mode`` has no arc. Clocks are propagated, so each
 clock-to-output delay includes the insertion delay of the block's clock
-tree. The SRAM paths in every model rest on the typical SRAM view and are
+tree. The session ignores the constraints' ``set_driving_cell`` (a
+``sky130_fd_sc_hd__buf_2`` on every input), so each arc starts at the port
+and holds no driver's delay: the chip's own driver of ``clk`` and of each
+input is timed at the chip level and is not counted twice. The SRAM paths in every model rest on the typical SRAM view and are
 estimates (see SRAM models).
 
 The SDC of each mode is written by OpenROAD's ``write_sdc`` after the mode's

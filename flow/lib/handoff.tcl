@@ -15,6 +15,13 @@ foreach lib [macro_view_files lib] {
 read_db $build_dir/6_final.odb
 set_dont_use $dont_use_cells
 
+# Leave out the constraints' driving cells
+# The functional constraints drive every input through a buf_2. Written into the model, that cell's delay
+# would stand in each arc from clk and from every input,
+# and the chip's own drivers, timed at the top, would count again on top of it.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+
 # Read the corner's parasitics before and after the flow constraints
 # The port budgets take their reference registers from the extracted clock trees, and a load that the
 # constraints set after the first reading is timed only when the parasitics are read again. The layer RC
