@@ -46,10 +46,36 @@ def is_mcon(via):
     return via is not None and via.getName().startswith("L1M1")
 
 
+# Index the signal pins by place, to find the pin under each of A0's mcons
+BUCKET = 20000
+pins_by_bucket = defaultdict(list)
+for inst in block.getInsts():
+    box = inst.getBBox()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or iterm.getNet() is None:
+            continue
+        pin = iterm.getBBox()
+        for bucket_x in range(pin.xMin() // BUCKET, pin.xMax() // BUCKET + 1):
+            for bucket_y in range(pin.yMin() // BUCKET, pin.yMax() // BUCKET + 1):
+                pins_by_bucket[(bucket_x, bucket_y)].append(iterm)
+
+
+def pin_under(x, y):
+    found = []
+    for iterm in pins_by_bucket[(x // BUCKET, y // BUCKET)]:
+        if any(layer.getName() == "li1" and rect.xMin() <= x <= rect.xMax() and rect.yMin() <= y <= rect.yMax()
+               for layer, rect in iterm.getGeometries()):
+            found.append(iterm)
+    return found
+
+
 # Collect A0's mcons on the changed nets and take their stale wires off
 # A net that gains pins and keeps its A0 wiring is routed only from each new pin to that wiring, which stands in
 # as one pin of many shapes. Its old pins and their antenna ratios then stay as A0 drew them. Nets that the
-# pruning step or a marker sends back are routed again whole.
+# pruning step or a marker sends back are routed again whole, and so is a net that also lost a pin: the
+# connection step lists the departed pins only of nets that gain none, so such a net's wiring still holds its
+# branch and mcon to the pin that left, which now belongs to another net. It is found by its own wiring: an
+# mcon of it that lies on no pin of the net.
 def metal_boxes(wire):
     boxes = []
     for item in wire_shapes(wire):
@@ -68,8 +94,17 @@ def metal_boxes(wire):
     return boxes
 
 
+def lost_pin(net):
+    for item in wire_shapes(net.getWire()):
+        if item.isVia() and is_mcon(item.getTechVia()):
+            if not any(iterm.getNet() == net for iterm in pin_under(*item.getViaXY())):
+                return True
+    return False
+
+
 a0_mcons = []
 branch_wires = {}
+lost = []
 whole = listed_nets["a1_reroute.txt"] | listed_nets["a1_freed.txt"]
 for name in sorted(changed):
     net = block.findNet(name)
@@ -78,7 +113,9 @@ for name in sorted(changed):
     if net.isSpecial():
         sys.exit(f"[flow] ERROR {name} is a special net")
     if net.getWire() is not None:
-        on_wire = name not in whole
+        if name not in whole and lost_pin(net):
+            lost.append(name)
+        on_wire = name not in whole and name not in lost
         for item in wire_shapes(net.getWire()):
             if item.isVia() and is_mcon(item.getTechVia()):
                 a0_mcons.append((*item.getViaXY(), item.getTechVia(), on_wire))
@@ -90,6 +127,7 @@ with open(f"{build_dir}/a1_cut_vias.txt") as cut:
         if line.strip():
             x, y, name = line.split()
             a0_mcons.append((int(x), int(y), db_tech.findVia(name), False))
+log(f"{len(lost)} nets that gain pins also lost one and are routed again whole: {' '.join(lost)}")
 log(f"{len(branch_wires)} nets keep their A0 wiring and are routed only to their new pins")
 
 
@@ -125,29 +163,6 @@ for net in block.getNets():
     held_shapes += hold(net)
     held_nets += 1
 log(f"held {held_nets} nets as {held_shapes} special shapes after {time.time() - started:.0f} s")
-
-# Index the signal pins by place, to find the pin under each of A0's mcons
-BUCKET = 20000
-pins_by_bucket = defaultdict(list)
-for inst in block.getInsts():
-    box = inst.getBBox()
-    for iterm in inst.getITerms():
-        if iterm.getSigType() in ("POWER", "GROUND") or iterm.getNet() is None:
-            continue
-        pin = iterm.getBBox()
-        for bucket_x in range(pin.xMin() // BUCKET, pin.xMax() // BUCKET + 1):
-            for bucket_y in range(pin.yMin() // BUCKET, pin.yMax() // BUCKET + 1):
-                pins_by_bucket[(bucket_x, bucket_y)].append(iterm)
-
-
-def pin_under(x, y):
-    found = []
-    for iterm in pins_by_bucket[(x // BUCKET, y // BUCKET)]:
-        if any(layer.getName() == "li1" and rect.xMin() <= x <= rect.xMax() and rect.yMin() <= y <= rect.yMax()
-               for layer, rect in iterm.getGeometries()):
-            found.append(iterm)
-    return found
-
 
 # Keep every A0 mcon of a changed net, and let its met1 pad stand in for the pin
 # The pin itself leaves the net, so the router can reach it only through that pad and drops no mcon of its
