@@ -9,6 +9,35 @@ A1_ROUTE_ROUNDS ?= 6
 A1_ENV = FLOW_BLOCK=$(FLOW_BLOCK) FLOW_BUILD=$(A1_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC="$(FLOW_SDC)" \
 	A1_START=$(A1_START) A1_CHANGES="$(A1_CHANGES)"
 A1_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+A1_ANTENNA := $(A1_BUILD)/antenna
+
+# Routing rounds of the changed nets in a folder: $(1) the folder, $(2) more settings, $(3) the log name
+# Each round is a fresh session. One that leaves markers beside held nets asks for another.
+define a1_route_rounds
+	mkdir -p $(1)/reports $(A1_BUILD)/logs; rm -f $(1)/a1_freed.txt $(1)/a1_markers.txt $(A1_BUILD)/logs/$(3)_*.log; \
+	echo "flow: flow/lib/a1_route.py -> $(A1_BUILD)/logs/$(3)_N.log"; \
+	for round in $$(seq $(A1_ROUTE_ROUNDS)); do \
+		$(A1_ENV) FLOW_BUILD=$(1) $(2) A1_ROUTE_ROUND=$$round A1_ROUTE_ROUNDS=$(A1_ROUTE_ROUNDS) $(OPENROAD) -no_init -no_splash -exit \
+		-threads $(A1_THREADS) -python flow/lib/a1_route.py 2>&1 | tee $(A1_BUILD)/logs/$(3)_$$round.log \
+		| { grep --line-buffered -E '^\[flow\]|ERROR|^Error|Traceback' || true; }; \
+		grep -q '^\[flow\] wrote $(1)/a1_routed.def' $(A1_BUILD)/logs/$(3)_$$round.log && break; \
+		grep -q 'route again with those nets' $(A1_BUILD)/logs/$(3)_$$round.log || exit 1; \
+	done
+endef
+
+# Splice a folder's routes into its connected DEF, giving the A1 DEF: $(1) the folder, $(2) the log name
+define a1_splice
+	set -o pipefail; $(PYTHON) flow/lib/a1_splice.py $(1)/a1_pruned.def $(1)/a1_routed.def \
+		$(1)/a1_routed_nets.txt $(1)/a1_kept_vias.txt $(1)/a1_branch_nets.txt $(A1_BUILD)/a1_final.def \
+		| tee $(A1_BUILD)/logs/$(2).log | tail -1
+endef
+
+# Write the A1 database and views from the A1 DEF, and check its antennas: $(1) the log name
+define a1_finish
+	echo "flow: flow/lib/a1_finish.tcl -> $(A1_BUILD)/logs/$(1).log"; \
+	set -o pipefail; $(A1_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(A1_THREADS) \
+		-log $(A1_BUILD)/logs/$(1).log flow/lib/a1_finish.tcl | { grep --line-buffered -E '^\[flow\]|ERROR|^Error' || true; }
+endef
 
 .PHONY: a1 a1-synth a1-check a1-spares a1-spares-bad a1-layers a1-layers-bad
 
@@ -18,7 +47,7 @@ a1: $(A1_BUILD)/6_final.gds
 $(A1_BUILD)/stamps/a1_eco.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(A1_START) $(FLOW_SETUP) $(FLOW_SDC_INPUTS) flow/lib/a1_eco.tcl flow/lib/a1_prune.py flow/lib/a1_route.py \
-		flow/lib/a1_splice.py flow/lib/a1_finish.tcl flow/lib/scan.tcl \
+		flow/lib/a1_splice.py flow/lib/a1_antenna_prep.py flow/lib/def_nets.py flow/lib/a1_finish.tcl flow/lib/scan.tcl \
 		flow/$(FLOW_BLOCK)/a1.tcl flow/$(FLOW_BLOCK)/route.tcl; echo "A1_CHANGES=$(A1_CHANGES) A1_ROUTE_ROUNDS=$(A1_ROUTE_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -31,19 +60,26 @@ $(A1_BUILD)/6_final.odb $(A1_BUILD)/6_final.def $(A1_BUILD)/6_final.v &: $(A1_BU
 		-log $(A1_BUILD)/logs/a1_eco.log flow/lib/a1_eco.tcl | { grep --line-buffered -E '^\[flow\]|ERROR|^Error' || true; }
 	set -o pipefail; $(PYTHON) flow/lib/a1_prune.py $(A1_BUILD)/a1_connected.def $(A1_BUILD)/a1_departed.txt \
 		$(A1_BUILD)/a1_pruned.def $(A1_BUILD)/a1_reroute.txt $(A1_BUILD)/a1_cut_vias.txt | tee $(A1_BUILD)/logs/a1_prune.log | tail -1
-	@echo "flow: flow/lib/a1_route.py -> $(A1_BUILD)/logs/a1_route.log"
-	@rm -f $(A1_BUILD)/a1_freed.txt $(A1_BUILD)/a1_markers.txt $(A1_BUILD)/logs/a1_route_*.log; for round in $$(seq $(A1_ROUTE_ROUNDS)); do \
-		$(A1_ENV) A1_ROUTE_ROUND=$$round A1_ROUTE_ROUNDS=$(A1_ROUTE_ROUNDS) $(OPENROAD) -no_init -no_splash -exit \
-		-threads $(A1_THREADS) -python flow/lib/a1_route.py 2>&1 | tee $(A1_BUILD)/logs/a1_route_$$round.log \
-		| { grep --line-buffered -E '^\[flow\]|ERROR|^Error|Traceback' || true; }; \
-		grep -q '^\[flow\] wrote $(A1_BUILD)/a1_routed.def' $(A1_BUILD)/logs/a1_route_$$round.log && break; \
-		grep -q 'route again with those nets' $(A1_BUILD)/logs/a1_route_$$round.log || exit 1; \
-	done
-	set -o pipefail; $(PYTHON) flow/lib/a1_splice.py $(A1_BUILD)/a1_pruned.def $(A1_BUILD)/a1_routed.def \
-		$(A1_BUILD)/a1_routed_nets.txt $(A1_BUILD)/a1_kept_vias.txt $(A1_BUILD)/a1_branch_nets.txt $(A1_BUILD)/a1_final.def | tee $(A1_BUILD)/logs/a1_splice.log | tail -1
-	@echo "flow: flow/lib/a1_finish.tcl -> $(A1_BUILD)/logs/a1_finish.log"
-	@set -o pipefail; $(A1_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(A1_THREADS) \
-		-log $(A1_BUILD)/logs/a1_finish.log flow/lib/a1_finish.tcl | { grep --line-buffered -E '^\[flow\]|ERROR|^Error' || true; }
+	@$(call a1_route_rounds,$(A1_BUILD),,a1_route)
+	@$(call a1_splice,$(A1_BUILD),a1_splice)
+	@$(call a1_finish,a1_finish)
+	@rm -rf $(A1_ANTENNA)
+	set -o pipefail; $(PYTHON) flow/lib/a1_antenna_prep.py $(A1_BUILD)/reports/a1_antenna.rpt $(A1_BUILD)/a1_final.def \
+		$(A1_BUILD)/a1_pruned.def $(A1_BUILD)/a1_kept_vias.txt $(A1_BUILD)/a1_routed_nets.txt $(A1_ANTENNA) \
+		| tee $(A1_BUILD)/logs/a1_antenna_prep.log
+	@if [ -f $(A1_ANTENNA)/a1_nets.txt ]; then \
+		cp $(A1_BUILD)/reports/a1_antenna.rpt $(A1_ANTENNA)/a1_antenna_whole.rpt; \
+		cp $(A1_BUILD)/a1_final.def $(A1_ANTENNA)/a1_final_whole.def; \
+	fi
+	@if [ -f $(A1_ANTENNA)/a1_nets.txt ]; then \
+	$(call a1_route_rounds,$(A1_ANTENNA),A1_BRANCH=1,a1_antenna_route); \
+	fi
+	@if [ -f $(A1_ANTENNA)/a1_nets.txt ]; then \
+	$(call a1_splice,$(A1_ANTENNA),a1_antenna_splice); \
+	fi
+	@if [ -f $(A1_ANTENNA)/a1_nets.txt ]; then \
+	$(call a1_finish,a1_antenna_finish); \
+	fi
 
 $(A1_BUILD)/6_final.gds: $(A1_BUILD)/6_final.def flow/lib/gds.py $(GDS_LEFS)
 	set -o pipefail; $(PYTHON_EXE) flow/lib/gds.py $(FLOW_BLOCK) $< $@ "$(GDS_LEFS)" "$(GDS_INPUTS)" \

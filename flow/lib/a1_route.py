@@ -70,9 +70,13 @@ def pin_under(x, y):
 
 
 # Collect A0's mcons on the changed nets and take their stale wires off
-# A net that gains pins and keeps its A0 wiring is routed only from each new pin to that wiring, which stands in
-# as one pin of many shapes. Its old pins and their antenna ratios then stay as A0 drew them. Nets that the
-# pruning step or a marker sends back are routed again whole, and so is a net that also lost a pin: the
+# The first pass routes every changed net again whole, which gives the shortest wires: in run r18b, routing
+# only the branches of the nets that keep A0 wiring added 6% of wire over all and broke the slew limit at ss
+# on two register outputs with branches of 120 and 177 um. The antenna pass (A1_BRANCH=1) takes the nets
+# whose whole route broke an antenna ratio, with their A0 wiring back, and routes only their branches.
+# There a net that gains pins and keeps its A0 wiring is routed only from each new pin to that wiring, which
+# stands in as one pin of many shapes. Its old pins and their antenna ratios then stay as A0 drew them. Nets
+# that the pruning step or a marker sends back are routed again whole, and so is a net that also lost a pin: the
 # connection step lists the departed pins only of nets that gain none, so such a net's wiring still holds its
 # branch and mcon to the pin that left, which now belongs to another net. It is found by its own wiring: an
 # mcon of it that lies on no pin of the net.
@@ -105,6 +109,7 @@ def lost_pin(net):
 a0_mcons = []
 branch_wires = {}
 lost = []
+branch_pass = os.environ.get("A1_BRANCH") == "1"
 whole = listed_nets["a1_reroute.txt"] | listed_nets["a1_freed.txt"]
 for name in sorted(changed):
     net = block.findNet(name)
@@ -113,9 +118,9 @@ for name in sorted(changed):
     if net.isSpecial():
         sys.exit(f"[flow] ERROR {name} is a special net")
     if net.getWire() is not None:
-        if name not in whole and lost_pin(net):
+        if branch_pass and name not in whole and lost_pin(net):
             lost.append(name)
-        on_wire = name not in whole and name not in lost
+        on_wire = branch_pass and name not in whole and name not in lost
         for item in wire_shapes(net.getWire()):
             if item.isVia() and is_mcon(item.getTechVia()):
                 a0_mcons.append((*item.getViaXY(), item.getTechVia(), on_wire))
@@ -127,8 +132,9 @@ with open(f"{build_dir}/a1_cut_vias.txt") as cut:
         if line.strip():
             x, y, name = line.split()
             a0_mcons.append((int(x), int(y), db_tech.findVia(name), False))
-log(f"{len(lost)} nets that gain pins also lost one and are routed again whole: {' '.join(lost)}")
-log(f"{len(branch_wires)} nets keep their A0 wiring and are routed only to their new pins")
+if branch_pass:
+    log(f"{len(lost)} nets that gain pins also lost one and are routed again whole: {' '.join(lost)}")
+    log(f"{len(branch_wires)} nets keep their A0 wiring and are routed only to their new pins")
 
 
 # Hold every other routed net as special wiring, so that routing can neither rip nor move it
@@ -197,6 +203,34 @@ def take_pin(x, y):
     return net
 
 
+# The global router places a pin of many shapes in the one tile where most shapes of its top layer lie, and
+# joins the new pads to that tile, however far it is from them: a branch to a nor4 input of change (b) ran
+# 177 um from the register end of u_mac.res_i0[7] and broke the slew limit at ss. The global router is
+# therefore given only the wiring shape nearest to each new pad, and the detailed router, which reads the
+# pins again, the whole wiring, so that it can neither cross nor crowd it.
+def gap(first, second):
+    return max(second[1] - first[3], first[1] - second[3], second[2] - first[4], first[2] - second[4], 0)
+
+
+# The part of a wiring shape, one wire width square, nearest to a pad: a long wire's middle can lie tiles away
+def nearest_part(shape, pad):
+    layer, x_min, y_min, x_max, y_max = shape
+    width = min(x_max - x_min, y_max - y_min)
+    x = min(max((pad[1] + pad[3]) // 2, x_min + width // 2), x_max - width // 2)
+    y = min(max((pad[2] + pad[4]) // 2, y_min + width // 2), y_max - width // 2)
+    return (layer, x - width // 2, y - width // 2, x - width // 2 + width, y - width // 2 + width)
+
+
+def set_pin_shapes(term, shapes):
+    for pin in list(term.getBPins()):
+        odb.dbBPin.destroy(pin)
+    pin = odb.dbBPin.create(term)
+    for layer, *box in shapes:
+        odb.dbBox.create(pin, db_tech.findLayer(layer), *box)
+    pin.setPlacementStatus("FIRM")
+
+
+wiring_pins = []
 unique = {(x, y, via.getName()): (via, on_wire) for x, y, via, on_wire in a0_mcons}
 groups = defaultdict(list)
 pad_count = 0
@@ -224,18 +258,30 @@ for name, members in sorted(groups.items()):
     components = defaultdict(list)
     for index, member in enumerate(members):
         components[root(index)].append(member)
+    terms = []
     for component in components.values():
         term = odb.dbBTerm.create(net, f"a1_pad_{pad_count}")
         pad_count += 1
         term.setSigType("SIGNAL")
         term.setIoType("INOUT")
         pin = odb.dbBPin.create(term)
-        for layer, *box in sorted({box for _, _, _, boxes in component for box in boxes}):
+        shapes = sorted({box for _, _, _, boxes in component for box in boxes})
+        for layer, *box in shapes:
             odb.dbBox.create(pin, db_tech.findLayer(layer), *box)
         pin.setPlacementStatus("FIRM")
+        terms.append((term, shapes, any(via is None for _, _, via, _ in component)))
         for x, y, via, boxes in component:
             if via is not None:
                 kept.append((name, x, y, via.getName(), [tuple(box[1:]) for box in boxes]))
+    for term, shapes, is_wiring in terms:
+        if is_wiring:
+            nearest = set()
+            for other, other_shapes, _ in terms:
+                if other is not term:
+                    pad = other_shapes[0]
+                    shape = min(shapes, key=lambda shape: gap(shape, pad))
+                    nearest.add(nearest_part(shape, pad))
+            wiring_pins.append((term, shapes, sorted(nearest)))
 bare = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for name in sorted(changed)
         for iterm in block.findNet(name).getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
 if bare:
@@ -268,7 +314,11 @@ design.evalTclString("set_routing_layers -signal $signal_layers")
 
 def route():
     report = f"{build_dir}/reports/a1_drc.rpt"
+    for term, _, nearest in wiring_pins:
+        set_pin_shapes(term, nearest)
     design.evalTclString(f"global_route -allow_congestion -congestion_report_file {build_dir}/reports/a1_congestion.rpt")
+    for term, shapes, _ in wiring_pins:
+        set_pin_shapes(term, shapes)
     design.evalTclString(f"detailed_route -droute_end_iter $a1_route_end_iteration -output_drc {report} -verbose 1")
     log(f"detailed route done after {time.time() - started:.0f} s")
     found = []

@@ -1,9 +1,13 @@
 # Respin A1 splice of the routed nets
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_nets import nets_section  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("connected", help="DEF with the new connections and A0's wires")
@@ -14,22 +18,8 @@ parser.add_argument("branches", help="the changed nets that keep their wiring fr
 parser.add_argument("output")
 args = parser.parse_args()
 
-
-# Split a DEF's NETS section into its statements, by net name
-def nets_section(path):
-    with open(path) as def_file:
-        text = def_file.read()
-    match = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS\n", text, re.S | re.M)
-    if not match:
-        sys.exit(f"splice: ERROR {path} has no NETS section")
-    bodies = re.findall(r"^ *- \S+ .*?;\n", match.group(2), re.S | re.M)
-    if len(bodies) != int(match.group(1)):
-        sys.exit(f"splice: ERROR {path} declares {match.group(1)} nets and holds {len(bodies)}")
-    return text, match, {body.split()[1]: body for body in bodies}
-
-
-connected_text, connected_match, connected_nets = nets_section(args.connected)
-_, _, routed_nets = nets_section(args.routed)
+connected_text, connected_match, connected_nets = nets_section(args.connected, "splice")
+_, _, routed_nets = nets_section(args.routed, "splice")
 with open(args.nets) as names:
     changed = [name for name in names.read().split() if name]
 with open(args.branches) as names:
