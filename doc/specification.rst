@@ -691,7 +691,7 @@ name the copy. ``make a1-rtl A1_CHANGES=b`` applies change (b) alone, and
 both apply in either order.
 
 The A1 layout is built by ``make a1`` from A0's final database in four
-steps, and changes no mcon. The connection step (``flow/lib/a1_eco.tcl``)
+steps and an antenna pass, and changes no mcon. The connection step (``flow/lib/a1_eco.tcl``)
 takes idle spare gates, those whose inputs are still tied and whose output
 is still on its landing net, near each change's site, moves their pins into
 the changed logic and writes the connected design as DEF. A net that only
@@ -706,12 +706,27 @@ nor move it. Each pin of a changed net leaves the net for that session and
 is replaced by the met1 pads of its A0 mcons, so the router routes met1 to
 met4 between pads and never reaches li1. The step fails if a pin of a
 changed net has no A0 mcon, and if the routed wiring holds an mcon of the
-router's own. A changed net that still has its A0 wiring, because it only
-gains pins or the pruning step kept it, is not routed again whole. Its
-wiring's met1 to met4 shapes stand in the session as one pin, with the pads
-of its old pins, and the router connects only each new pin's pad to it.
-The old pins then keep A0's route and its antenna ratios, which the router
-can't weigh here, because it sees pads and no gate. Each round gives the
+router's own. This first pass routes every changed net again whole, which
+gives the shortest wires, but between pads the router sees no gate and
+can't weigh antenna ratios. An antenna pass follows the finishing step
+(``flow/lib/a1_antenna_prep.py``): each net that the finishing step's
+antenna check names gets its A0 wiring back in a copy of the spliced DEF,
+and the routing step, run on that copy with every other net held, routes
+only its branches. The wiring's met1 to met4 shapes stand in that session
+as one pin, beside the pads of the new pins. Global routing, which places
+a pin of many shapes in the one tile where most of its top-layer shapes
+lie, is given only the part of the wiring nearest to each new pad, and
+detailed routing the whole wiring. The old pins then keep A0's route and
+its antenna ratios, and the splice adds each branch to the A0 wiring. A
+net that gains a pin and also loses one can't keep its wiring, because
+the connection step lists departed pins only of nets that gain none: its
+wiring still holds the branch and mcon to the pin that left, which now
+lies on another net. The routing step finds such a net by an mcon of its
+wiring that lies on none of its pins and routes it whole. Routing only the
+branches of all 63 changed nets that keep A0 wiring, in place of the first
+pass (trial r18b), added 6% of wire and broke the slew limit at ss on two
+register outputs whose branches ran 120 and 177 um, so the antenna pass
+takes only the nets that need it. Each round gives the
 router 64 passes, because a lone pad takes more of them than a pin. A marker that the router leaves on a changed net frees the
 held nets beside it (never a clock net) for the next round, which runs in a
 fresh session. Markers left after the sixth round, or a round that frees no
@@ -721,6 +736,9 @@ mcons into the connected DEF, adding each new branch to the A0 wiring that
 it joins, and the last step (``flow/lib/a1_finish.tcl``) reads it back,
 copies A0's dont_touch flags, landing marks and synthesized cell area,
 which a DEF does not carry, and writes the A1 database, DEF and netlist.
+When its antenna check names a net, the antenna pass runs the routing,
+splice and finishing steps once more on that net alone. A violation left
+after it stops nothing in the stage, and sign-off's antenna check judges it.
 
 Change (a) masks the input of the ``res_cancelled`` register, which sits in
 the engine's part of the die, with the flags one stage ahead of it

@@ -119,13 +119,30 @@ r17a1   2026-12-26  A1 in r17's make,      +0.297    0          +0.009  0       
 r17b    2026-12-26  A1 routing of one net  ..        ..         ..                0      ..
                     to its new pin with
                     A0's wiring kept
+r18     2026-12-26  A0 routed repair,      ..        ..         ..                       ..
+                    make signoff of
+                    cae355b stopped; A0
+                    as r17 to that stage
+r18a    2026-12-26  make a1 of cae355b,    ..        ..         ..                0      ..
+                    stopped on a net
+                    left unrouted
+r18b    2026-12-26  make a1 of a722b6e,    +0.295    0          +0.009  0         0, 0    1,303,521 (53.0%)
+                    branches only;
+                    sign-off FAIL on
+                    slew (2 nets)
+r18c    2026-12-26  A1 of a722b6e, (b)     ..        ..         ..                0      ..
+                    alone; equivalence
+                    and frozen check PASS
+r18d    2026-12-26  antenna pass of        ..        ..         ..                0      ..
+                    e7e61a8 on r17's A1,
+                    no violation
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last rows of r10, r11,
-r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15, r15a1, r16, r17 and r17a1 hold sign-off's figures on its own extraction, and their
+r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15, r15a1, r16, r17, r17a1 and r18b hold sign-off's figures on its own extraction, and their
 DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
@@ -200,6 +217,11 @@ Records:
   35642bd: A0 passes, A1 routes clean at A0's mcons and fails one antenna
   ratio, and the routing step that keeps A0's wiring of a net that gains
   a pin.
+* ``r18_a1_routing.rst``: A1 routing that keeps A0's wiring and routes
+  only branches, in whole builds: a net that gains and loses pins left
+  unrouted (r18a), slew broken on two nets with every antenna ratio met
+  (r18b), change (b) alone (r18c), and the antenna pass on r17's A1
+  (r18d).
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree

@@ -109,7 +109,8 @@ item                   A1 in r15 (release 1.0)         A1 in r17
 =====================  ==============================  ==============================
 setup, func ss         +0.298 ns                       +0.297 ns
 worst residual output  +3.197 ns at ss                 +3.259 ns at ss
-                       (``res_q0[8]`` to ``res_q0[0]``)  (same path)
+                       (``res_q0[8]`` to               (same path)
+                       ``res_q0[0]``)
 hold, ff               +0.010 ns                       +0.009 ns (0.008818)
 port skew, ``clk`` ss  0.498 ns                        0.498 ns
 clock pin slew, tt     119.53 ps                       119.53 ps
@@ -222,11 +223,8 @@ Hand-off views
 Not rebuilt from r17. ``make handoff`` and ``make handoff-a1`` wait for
 the release build.
 
-What was not run
-----------------
-
 Routing only the new branch
---------------------------
+---------------------------
 
 The routing step now keeps the A0 wiring of every changed net that the
 pruning step did not send back whole and no marker has freed. The wiring's

@@ -32,8 +32,13 @@ PASS for A0 with every figure of release 1.0. Its A1 changed no li1 shape
 and no mcon, but A1's sign-off failed on one antenna ratio
 (`u_mac.res_i0[10]`, 462.51 against 400 on met3), and two of the project's
 A1 checks failed on faults of the flow, so the make ended with status 2.
-The fixes are committed and have not yet run in a whole build
-(`signoff/pending`).
+Trials since (`runs/r18_a1_routing.rst`) routed A1 keeping A0's wiring of
+every net that only gains pins: every antenna ratio then passed, but the
+slew limit failed on two register outputs (trial r18b). The routing step
+now routes every changed net whole, as r17 did, and then routes again,
+keeping A0's wiring, only the nets whose whole route breaks an antenna
+ratio; on r17's A1 that pass left no violation (trial r18d). It has not
+yet run in a whole build, and release 1.1 is not made (`signoff/pending`).
 
 ## Targets
 
@@ -56,7 +61,8 @@ The fixes are committed and have not yet run in a whole build
 | A1: setup at ss, hold at ff | slack >= 0 | +0.297 ns, +0.009 ns | r17 A1 sign-off, 35642bd |
 | A1: residual output path with change (b) | setup slack > 0 | +3.259 ns at ss (`u_mac.res_q0[8]` to `res_q0[0]`) | r17 A1 sign-off, 35642bd |
 | A1: layers changed | mcon, met1 to met4 and their vias only | PASS: differences only on met1 to met4, via, via2 and via3, none on li1 or mcon; the bad case in `tests/cases/` fails | r17, 35642bd, `make a1-layers` |
-| A1: antenna ratios | every net within the kit's rules | FAIL: `u_mac.res_i0[10]` 462.51 against 400 on met3 | r17 A1 sign-off, 35642bd |
+| A1: antenna ratios | every net within the kit's rules | FAIL: `u_mac.res_i0[10]` 462.51 against 400 on met3; PASS in trial r18b (branches only), and the antenna pass left that net with no violation in trial r18d (flow check) | r17 A1 sign-off, 35642bd; r18b A1 sign-off, a722b6e; r18d, e7e61a8 |
+| A1: slew at ss | at most 0.75 ns | PASS in r17; FAIL in trial r18b (branches only): 0.954 ns at `output383/A` on `u_mac.res_i0[7]`, 0.803 ns on `u_mac.res_q0[5]` | r17 and r18b A1 sign-offs |
 
 Run r17 (commit 35642bd) repeated every A0 figure of r15 on the database
 with the spare landings. Figures for the bench come from the bench runs of
@@ -99,13 +105,23 @@ memory.
 | spare count, layer comparison | | PASS (13 and 28 gates), PASS |
 | release run | SIGNOFF PASS, 30 checks, the record among them | not run |
 
-Since r17, the routing step keeps A0's wiring of every net that only gains
-pins and routes only the new branch, which removed the antenna violation
-on that net in a trial of it alone (r17b). The finishing step copies A0's
-spare marks into A1's database, and the recipe gives the A1 clock report
-A0's views. None of these has run in a whole build. The (b)-alone build
-routes (2 and 0 markers) and passes equivalence and the frozen check at
-A0's mcons (trial r16i).
+After r17, the routing step kept A0's wiring of every net that only gains
+pins and routed only the new branches. In whole builds
+(`runs/r18_a1_routing.rst`) that first left a net unrouted, because a net
+that both gains and loses a pin kept its mcon on the pin that left
+(trial r18a; such nets are now routed whole). With that mended, A1 routed
+in three rounds (8, 1, 0 markers) and its sign-off passed every antenna
+ratio, the frozen check (11 of 11) and 27 other checks, but failed the
+slew limit at ss on `u_mac.res_i0[7]` (0.954 ns) and `u_mac.res_q0[5]`
+(0.803 ns): their branches ran 177 and 123 um, and the routed nets held
+6% more wire than r17's (trial r18b). The routing step therefore now
+routes every changed net whole first, as r17 did, and an antenna pass
+then gives each net that the finishing step's antenna check names its A0
+wiring back and routes only its branches (commit e7e61a8). On r17's A1
+the pass routed `u_mac.res_i0[10]` at 201.7 um with no antenna violation
+(trial r18d). No whole build of e7e61a8 has run. The (b)-alone build
+of a722b6e routes (2 and 0 markers) and passes its spare count, layer
+comparison, equivalence and the frozen check (trial r18c).
 
 ## Release 1.0
 
@@ -223,15 +239,25 @@ Open:
   run r17, A1 changes no li1 shape and no mcon and passes 29 checks, but
   `u_mac.res_i0[10]`, which gains a pin of change (b), was routed again
   whole between pads where the router sees no gate, and breaks the met3
-  antenna ratio (462.51 against 400). The routing step now keeps A0's
-  wiring of such nets and routes only the new branch, and the finishing
-  step copies A0's spare marks, which the floorplan check needs, into A1's
-  database. Both were tried only on that net (trial r17b). A whole `make
-  a1` with them, A1's sign-off and the release runs are the next steps.
-  `signoff/pending` lists the misses.
-* The (b)-alone build at A0's mcons (trial r16i) routed in two rounds and
+  antenna ratio (462.51 against 400). Routing only the branches of every
+  net that keeps A0 wiring (trial r18b) met every antenna ratio but broke
+  the slew limit at ss on two register outputs (0.954 and 0.803 ns against
+  0.75). The committed routing step (e7e61a8) routes every net whole and
+  then routes only the branches of the nets whose whole route breaks an
+  antenna ratio. That pass cleared `u_mac.res_i0[10]` on r17's A1 (trial
+  r18d), but no whole `make a1` of e7e61a8, no A1 sign-off on it and no
+  release run have been made. `signoff/pending` lists the miss.
+* The A1 floorplan check (with the marks that the finishing step copies
+  from A0), scan shift, four-state run, clock report and spare count pass
+  on r18b's A1 database, so the faults of r17's A1 checks are mended.
+* The (b)-alone build of a722b6e (trial r18c) routed in two rounds and
   passed the spare count, the layer comparison, equivalence and the frozen
   check. Its full sign-off has not run.
+* If a net ever needs the antenna pass with a new pin far from its A0
+  wiring, its branch can break the slew limit as in r18b: the detailed
+  router reaches the wiring only at some access points, and
+  `u_mac.res_q0[5]`'s branch ran 130 um where the wiring passes 83 um
+  from the new pin.
 * The hand-off views of A1 (`make handoff-a1`) are built from run r14a1c's
   database and read back in OpenSTA at +0.298 ns setup at ss and +0.010 ns
   hold at ff. Run r15 built them again from its identical database, and
