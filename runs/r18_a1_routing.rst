@@ -147,6 +147,12 @@ naming ``u_mac.res_i0[10]``)::
 The net measures 201.7 um, against 198.2 um routed whole in r17 and
 151.8 um in A0. Its route took 178 s.
 
+The make rule's own commands of the pass (``make -n a1`` with
+``A1_BUILD`` set to a folder holding copies of r17's spliced DEF, pruned
+DEF, kept vias, routed nets and antenna report), run with ``bash -e``,
+ended with status 0 in 6 min 33 s, left an empty antenna report and gave
+a final DEF byte-identical to the one above.
+
 What was not run
 ----------------
 
