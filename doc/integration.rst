@@ -349,18 +349,19 @@ Keep-out and process monitor
 ----------------------------
 
 The keep-out holds the chip's process monitor. Its position is given under
-Outline. The block reserves it as follows:
+Outline. Over the monitor area and its 10 um halo, 170 x 170 um in all, the
+block holds:
 
-* a hard placement blockage over the monitor area and its halo, with no
-  cell rows under it,
-* routing obstructions on met1, met2 and met3 over the monitor area,
+* a hard placement blockage, with no cell rows under it,
+* routing obstructions on met1, met2 and met3,
 * no obstruction on met4 and met5, so the block's met4 signals, its met4
-  straps and its met5 straps can cross the monitor.
+  straps and its met5 straps can cross the keep-out.
 
-The floorplan check found no cell in the keep-out and no met1 to met3 wire
-over the monitor in r14's final database. In the hand-off LEF the monitor
-area is cut out of the met1, met2 and met3 obstructions, so your router sees
-it free on those layers. The halo is obstructed like the rest of the block.
+The floorplan check fails on any cell and on any met1 to met3 wire or via,
+of a signal or a supply net, that reaches into the 170 x 170 um. In the
+hand-off LEF the same 170 x 170 um is cut out of the met1, met2 and met3
+obstructions, so your router sees the monitor and its halo free on those
+layers.
 
 Routing layers
 --------------
@@ -514,8 +515,8 @@ constraints changed.
    * - LEF
      - ``pimc.lef``
      - the abstract: every pin, and one obstruction over the wells and over
-       each layer from li1 to met5, with the monitor area cut out of the
-       met1, met2 and met3 obstructions
+       each layer from li1 to met5, with the keep-out and its halo cut out
+       of the met1, met2 and met3 obstructions
    * - netlist
      - ``pimc.v``, ``pimc_pg.v``
      - the final netlist without supply pins, and with them for LVS

@@ -233,6 +233,9 @@ transfer at edge A'+1             the handshake completes, because ready was sti
 ``s_axi_bvalid``, ``rvalid``      0 from edge A'+1
 settings                          back to their reset values at edge A'+1, and the
                                   core sees the enables fall in that ``clk`` cycle
+pairing                           a ``DELAY`` value that edge A'+1 changes acts
+                                  as a ``DELAY`` write with its handshake at A'+1,
+                                  so the next pairing uses D = 5 and S = 0
 core status and samples           not affected
 ================================  ==================================================
 
@@ -251,11 +254,13 @@ item                               A0                                A1
 ``res_i0`` to ``res_q1``           -32768 to +32767                  -32767 to +32767, 0x8000 never appears
 ``rx_gain_step0``,                 counted only                      also cancels the update of its branch
 ``rx_gain_step1``                                                    whose own sample carries the flag, at
-                                                                     that sample's residual
+                                                                     that sample's residual, and passes the
+                                                                     turn to the other branch
 ``GAIN_STEP0``, ``GAIN_STEP1``     flagged accepted RX samples       the same count
 ``UPDATES0``, ``UPDATES1``         committed measurement updates     the same, and an update cancelled by a
                                                                      flag is not counted
 =================================  ================================  ========================================
 
 A flag on any other sample, or on the other branch, leaves a running update
-alone. The rules are given in the specification's section on revision A1.
+alone, so flags on one branch never slow the other branch's updates. The
+rules are given in the specification's section on revision A1.

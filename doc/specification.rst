@@ -153,7 +153,8 @@ of these events:
 * the core reset ends,
 * ``CONTROL.cancel_en`` rises,
 * either stream drops a valid (overrun),
-* ``DELAY`` is written.
+* ``DELAY`` is written, or its value changes without a write (the AXI reset
+  returns it to D = 5 and S = 0).
 
 At that RX sample m0, ``np`` is the index of the newest accepted TX sample
 whose ``tx_valid`` came at least S cycles before the ``rx_valid`` (a TX valid
@@ -187,6 +188,10 @@ while ``cancel_en`` is 0, and RX
 samples while it is pending pass uncancelled. After a ``DELAY`` write the
 window rebuilds the taps of the first sample for the new D and S, so RX
 samples in the 12 cycles from the write's handshake do not take the pairing.
+A change of ``DELAY`` by the AXI reset acts in the same way, as a write
+with its handshake at the edge at which the reset returns the settings, so
+every pairing after an AXI reset uses D = 5 and S = 0 until ``DELAY`` is
+written again.
 
 The pairing sample m0 passes uncancelled (its residual is ``sat16(rx)``) and
 starts no update. Every later sample up to the next pairing is cancelled.
@@ -526,8 +531,10 @@ R0) and a south row (bank 2 R180, bank 3 MX) at the west end, with a 60 um
 channel between the control edges of each pair. Factor bank A sits in the
 north-east corner (R0) and bank B in the south-east corner (MX). The
 process monitor's keep-out of 150 x 150 um is centred at 40% of the width
-from the west and 55% of the height from the south, and takes no cells and
-no met1 to met3 routing within its 10 um halo. The basis bus and the weight
+from the west and 55% of the height from the south. A hard placement
+blockage and met1 to met3 routing obstructions cover it and its 10 um halo
+(170 x 170 um), so it takes no cells and no met1 to met3 routing within the
+halo. The basis bus and the weight
 broadcast pass north or south of it on met2 and met3, because met4 runs
 north and south.
 
@@ -639,16 +646,16 @@ engine still starts a measurement update at an ``est_start`` as in A0,
 because the flag arrives only with the sample itself. At that sample's
 residual the update commits only if, besides the A0 conditions, the sample's
 flag for the update's branch is 0. A flagged sample ends its update like an
-uncancelled one: no weight, factor, bank bit or counter is written, the turn
-stays with that branch, and the engine is idle from the next cycle, so the
-next ``est_start`` starts an update again.
+uncancelled one: no weight, factor, bank bit or counter is written, and the
+engine is idle from the next cycle. Unlike an uncancelled sample, it passes
+the turn to the other branch, as a finished update does, so the next
+``est_start`` starts an update of the other branch if that branch is
+eligible. A run of flagged samples on one branch therefore never holds back
+the updates of the other branch, which keep their A0 rate.
 
 The flag acts only on the update whose own sample carries it. A flag on any
 later sample leaves a running update alone, and the flag of the other branch
 never affects it.
-Because the turn does not pass at such a cancellation, a run of flagged
-samples on the branch whose turn it is also holds back the updates of the
-other branch until the run ends.
 
 ``GAIN_STEP0`` and ``GAIN_STEP1`` count as in A0, every accepted RX sample
 flagged on that branch. In A1 this is the number of samples that the branch
@@ -751,6 +758,15 @@ chains the one whose longest hop is shortest. The spare groups stand about
 150 um gives hops of about 100 um and twice the nets to route, which left
 the routing step with markers (run r14a1b). The path has a full cycle, whereas the A0 commit gate, where the flag could also
 be applied, leaves too little of the cycle for the flag to cross the die.
+The turn's register (``u_kalman.turn``) takes the same selected flag. At
+the match, two cycles after the ``diff_gain`` registers load, they still
+hold the residual's own sample, because the next sample loads them five or
+more cycles after. An inverter at the mask restores the flag's polarity and
+repeats it, through an even number of spare inverters, to a ``nand2`` beside
+the turn's register, which joins it with the residual match
+(``u_kalman.match``, a net that A0 keeps for this change). A ``mux2i``, with
+an inverter on the register's old input, then gives the register the
+inverted branch where both are set.
 
 Change (b) uses seven gates per output beside the residual registers. Each
 group of four nor4 near an output's registers is scored by the wire that it

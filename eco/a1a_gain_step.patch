@@ -1,4 +1,4 @@
-Revision A1, change (a): a gain-step flag on the running update's branch stops its commit
+Revision A1, change (a): a gain-step flag on the running update's branch stops its commit and passes the turn
 
 diff --git a/design.json b/design.json
 index c0bdb5a..0309447 100644
@@ -23,50 +23,54 @@ index c0bdb5a..0309447 100644
      ]
    },
 diff --git a/rtl/pimc.sv b/rtl/pimc.sv
-index 8a1b8aa..8a99ab3 100644
+index 8a1b8aa..a36901a 100644
 --- a/rtl/pimc.sv
 +++ b/rtl/pimc.sv
-@@ -96,6 +96,7 @@ module pimc #(
+@@ -96,6 +96,8 @@ module pimc #(
    logic [31:0]                 update_latency;
    logic                        rsqrt_zero;
    logic                        init_busy;
 +  logic                        update_branch;
++  logic                        update_step;
    logic [2:0]                  status_flags;
    logic [15:0]                 spacing;
    logic [31:0]                 rx_count;
-@@ -173,6 +174,7 @@ module pimc #(
+@@ -173,6 +175,8 @@ module pimc #(
      .rx_accept     (rx_accept),
      .rx_overrun    (rx_overrun),
      .rx_cancelled  (rx_cancelled),
 +    .update_branch (update_branch),
++    .update_step   (update_step),
      .basis         (basis),
      .weights       (weights),
      .est_start     (est_start),
-@@ -223,7 +225,8 @@ module pimc #(
+@@ -223,7 +227,9 @@ module pimc #(
      .gain_steps1    (gain_steps1),
      .update_latency (update_latency),
      .rsqrt_zero     (rsqrt_zero),
 -    .init_busy      (init_busy)
 +    .init_busy      (init_busy),
-+    .update_branch  (update_branch)
++    .update_branch  (update_branch),
++    .update_step    (update_step)
    );
  
    // Core status
 diff --git a/rtl/pimc_kalman.sv b/rtl/pimc_kalman.sv
-index f7ca33f..9634178 100644
+index 3471c88..1a5384d 100644
 --- a/rtl/pimc_kalman.sv
 +++ b/rtl/pimc_kalman.sv
-@@ -30,7 +30,8 @@ module pimc_kalman #(
+@@ -30,7 +30,9 @@ module pimc_kalman #(
    output logic [31:0]                 gain_steps1,
    output logic [31:0]                 update_latency,
    output logic                        rsqrt_zero,
 -  output logic                        init_busy
 +  output logic                        init_busy,
-+  output logic                        update_branch
++  output logic                        update_branch,
++  input  logic                        update_step
  );
  
    localparam int N = NUM_WEIGHTS;
-@@ -212,6 +213,7 @@ module pimc_kalman #(
+@@ -213,6 +215,7 @@ module pimc_kalman #(
    assign running_noise = busy && job == JOB_NOISE;
    assign running_init = busy && job == JOB_INIT;
    assign current_bank = bank[branch];
@@ -74,31 +78,55 @@ index f7ca33f..9634178 100644
  
    // Commit gate per branch
    assign commit_ok[0] = adapt_en[0] & res_cancelled;
+@@ -299,7 +302,9 @@ module pimc_kalman #(
+         else if (adopt[r] || (start_init && start_branch == 1'(r)))
+           weights_new[r] <= 1'b0;
+       end
+-      if (finish && job == JOB_UPDATE)
++      // An update cancelled by its own sample's gain-step flag passes the turn too, so that flags on one
++      // branch never hold back the other branch's updates.
++      if ((finish && job == JOB_UPDATE) || (match && update_step))
+         turn <= !branch;
+     end
+ 
 diff --git a/rtl/pimc_mac.sv b/rtl/pimc_mac.sv
-index 55a7ae4..abd33d6 100644
+index 55a7ae4..3d9eab0 100644
 --- a/rtl/pimc_mac.sv
 +++ b/rtl/pimc_mac.sv
-@@ -16,6 +16,7 @@ module pimc_mac #(
+@@ -16,6 +16,8 @@ module pimc_mac #(
    output logic                        rx_accept,
    output logic                        rx_overrun,
    input  logic                        rx_cancelled,
 +  input  logic                        update_branch,
++  output logic                        update_step,
    input  logic [NUM_WEIGHTS*32-1:0]   basis,
    input  logic [2*NUM_WEIGHTS*28-1:0] weights,
    output logic                        est_start,
-@@ -454,7 +455,9 @@ module pimc_mac #(
+@@ -436,6 +438,11 @@ module pimc_mac #(
+     diff_tag <= hold_tag;
+   end
+ 
++  // Flag of the running update's branch, a stage ahead of the residual register. The engine matches the
++  // residual two cycles after this stage loads, and the next sample loads it five or more cycles after, so
++  // at the match it still holds the flag of the residual's own sample.
++  assign update_step = diff_gain[update_branch];
++
+   // Saturate into the residual and innovation registers
+   clock_gate u_out_gate (
+     .clk     (clk),
+@@ -454,7 +461,9 @@ module pimc_mac #(
      innov_i1 <= saturate18(diff_i1);
      innov_q1 <= saturate18(diff_q1);
      gain_step <= diff_gain;
 -    res_cancelled <= diff_cancelled;
 +    // A gain-step flag on the running update's branch clears the flag that lets the update commit, so the
 +    // update is cancelled at its own residual.
-+    res_cancelled <= diff_cancelled & ~diff_gain[update_branch];
++    res_cancelled <= diff_cancelled & ~update_step;
      res_tag <= diff_tag;
    end
  
 diff --git a/tb/pimc_tb.sv b/tb/pimc_tb.sv
-index 2e7cdb6..a3a2c4d 100644
+index d483b71..4a8991e 100644
 --- a/tb/pimc_tb.sv
 +++ b/tb/pimc_tb.sv
 @@ -144,6 +144,7 @@ module pimc_tb;
@@ -109,40 +137,7 @@ index 2e7cdb6..a3a2c4d 100644
    real period_ns = 12.70;
    real drive_ns = 1.0;
    int seed = 1;
-@@ -2944,6 +2945,32 @@ module pimc_tb;
-     $finish;
-   endtask
- 
-+  // Second part of a run: both resets held, then a start from cycle 0 as in start_run
-+  task automatic restart_run();
-+    if (outstanding.size() > 0)
-+      report_error($sformatf("%0d accepted RX samples never answered before the restart, the oldest from cycle %0d",
-+                             outstanding.size(), outstanding[0].cycle));
-+
-+    // The case engines of a first part would still be running
-+    if (stim.size() > 0)
-+      report_error("a run that replays a case takes no second part");
-+    note("restart: both resets, then the second part from cycle 0");
-+
-+    // Hold both resets while the monitors see each domain in reset
-+    rst_n = 1'b0;
-+    axi_rst_n = 1'b0;
-+    wait_cycles(2 * AXI_RESET_MIN + 4);
-+
-+    // Count from the release again, keeping the axi_clk phase
-+    cycle = -preroll_cycles - 1 + ((cycle - preroll_cycles - 1) & 1);
-+    exact_from_cycle = 1 << 30;
-+    exact_until_cycle = 1 << 30;
-+    gain_step_percent = 0;
-+    wait_until(0);
-+    rst_n = 1'b1;
-+    axi_rst_n = 1'b1;
-+  endtask
-+
-   initial begin : main
-     if (!$value$plusargs("test=%s", test_name))
-       test_name = "workload";
-@@ -3009,6 +3036,12 @@ module pimc_tb;
+@@ -3103,6 +3104,12 @@ module pimc_tb;
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
  

@@ -116,28 +116,52 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/lib/gds.py $(GDS_LEFS)
 	set -o pipefail; $(PYTHON_EXE) flow/lib/gds.py $(FLOW_BLOCK) $< $@ "$(GDS_LEFS)" "$(GDS_INPUTS)" \
 		$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 
+.PHONY: ci-place ci-check-bad check-floorplan check-floorplan-bad
+
 # Global placement with spares and chains, then the checks that every landing must pass
-ci-place: $(FLOW_BUILD)/3_2_dft.odb
+ci-place: ci-check-bad $(FLOW_BUILD)/3_2_dft.odb
 	$(call run_stage,flow/lib/ci_check.tcl,ci_check)
 
-# Floorplan targets on the latest placed database, and a bad floorplan that must fail
+# Endpoint item on a register without a clock and on an output without a delay, each of which must fail it
+CI_BAD_CASES := unclocked_register unconstrained_output
+
+ci-check-bad:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@missing=0; for case in $(CI_BAD_CASES); do \
+		log=$(FLOW_BUILD)/logs/ci_check_bad_$$case.log; \
+		echo "flow: the endpoint item on tests/cases/ci_check_bad/$$case must fail"; \
+		if $(FLOW_ENV) FLOW_THREAD_COUNT=1 CI_CASE=$$case $(OPENROAD) -no_init -no_splash -exit \
+			tests/cases/ci_check_bad/run.tcl > $$log 2>&1; then \
+			echo "flow: $$case passed the endpoint item"; missing=1; continue; fi; \
+		while read -r item; do \
+			grep -qF "$$item" $$log || { echo "flow: $$case not caught: $$item"; missing=1; }; \
+		done < tests/cases/ci_check_bad/$$case/expected_failures.txt; \
+	done; exit $$missing
+	@echo "flow: the endpoint bad cases fail as expected"
+
+# Floorplan targets on the latest placed database, and bad floorplans that must fail
 CHECK_ODB ?= $(lastword $(wildcard $(FLOW_BUILD)/3_2_dft.odb $(FLOW_BUILD)/3_place.odb))
 
 check-floorplan: $(FLOW_BUILD)/3_2_dft.odb check-floorplan-bad
 	$(FLOW_ENV) CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 		scripts/check_floorplan.tcl
 
+# The second bad floorplan obstructs met1 to met3 over the monitor alone and routes two wires in its halo.
+FLOORPLAN_BAD_CASES := floorplan_bad floorplan_halo_bad
+
 check-floorplan-bad:
 	@mkdir -p $(FLOW_BUILD)/logs
-	@echo "flow: scripts/check_floorplan.tcl on tests/cases/floorplan_bad must fail"
-	@if $(FLOW_ENV) FLOW_VIEWS=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef CHECK_DEF=tests/cases/floorplan_bad/pimc_bad.def $(OPENROAD) -no_init -no_splash -exit \
-		scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
-		echo "flow: the bad floorplan passed the check"; exit 1; fi
-	@missing=0; while read -r item; do \
-		grep -q "^FAIL $$item" $(FLOW_BUILD)/logs/check_floorplan_bad.log \
-			|| { echo "flow: bad floorplan not caught: $$item"; missing=1; }; \
-		done < tests/cases/floorplan_bad/expected_failures.txt; exit $$missing
-	@echo "flow: the bad floorplan fails as expected"
+	@missing=0; for case in $(FLOORPLAN_BAD_CASES); do \
+		log=$(FLOW_BUILD)/logs/check_$$case.log; \
+		echo "flow: scripts/check_floorplan.tcl on tests/cases/$$case must fail"; \
+		if $(FLOW_ENV) FLOW_VIEWS=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef CHECK_DEF=tests/cases/$$case/pimc_bad.def \
+			$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+			echo "flow: $$case passed the check"; missing=1; continue; fi; \
+		while read -r item; do \
+			grep -q "^FAIL $$item" $$log || { echo "flow: $$case not caught: $$item"; missing=1; }; \
+		done < tests/cases/$$case/expected_failures.txt; \
+	done; exit $$missing
+	@echo "flow: the bad floorplans fail as expected"
 
 # Picture of the final layout for the README
 $(FLOW_BUILD)/reports/6_final_layout.png: $(FLOW_BUILD)/6_final.gds flow/lib/picture.py

@@ -1,6 +1,7 @@
 # Testbench case generator
 
 import argparse
+import math
 import os
 import sys
 
@@ -30,6 +31,8 @@ AXI_SPACING = 8
 READ_GUARD = 10
 
 LOUD_DBFS = 6.0
+
+AXI_RESET_MIN = 4
 
 END_READS = ("ID", "CONTROL", "DELAY", "STATUS", "SPACING", "GAIN_STEP0", "GAIN_STEP1",
              "UPDATES0", "UPDATES1", "UPDATE_LAT", "RX_COUNT")
@@ -86,10 +89,18 @@ class Case:
         self.events.append((start, "WR", (ADDRESS[name], value)))
         return start + timing.AXI_WRITE_VISIBLE
 
+    def axi_reset(self, cycle, length):
+        """AXI reset for length axi_clk cycles from an even cycle, kept clear of transfers."""
+        cycle += cycle & 1
+        release = cycle + 2 * length
+        self.axi_cycles.extend(range(cycle, release + 2, 2))
+        self.events.append((cycle, "RSTAXI", (length,)))
+        return release
+
     def setup(self, cycle=8, delay=12, p0=P0, meas_var=(MEAS_VAR, MEAS_VAR),
-              proc_var=(PROC_VAR, PROC_VAR), control=0x7):
+              proc_var=(PROC_VAR, PROC_VAR), control=0x7, nco_step=NCO_STEP):
         settings = [
-            ("NCO_STEP", NCO_STEP),
+            ("NCO_STEP", nco_step),
             ("DELAY", delay | GUARD << 16),
             ("P0", p0),
             ("MEAS_VAR0", meas_var[0]),
@@ -376,6 +387,92 @@ def case_silent():
         "process-noise updates capped" % (capped, len(model.noise_rounds))
 
 
+CANCELLED_DB = 6.0
+
+
+def cancellation_db(model, first_cycle, last_cycle):
+    """RX power over residual power of the cancelled samples between two rx_valid cycles."""
+    rx_power = 0
+    residual_power = 0
+    for record in model.samples:
+        if record["cancelled"] and first_cycle <= record["cycle"] < last_cycle:
+            rx_power += sum(value * value for pair in record["rx"] for value in pair)
+            residual_power += sum(value * value for pair in record["residual"] for value in pair)
+    if not rx_power:
+        return None
+    return 10 * math.log10(rx_power / max(residual_power, 1))
+
+
+def case_axi_reset():
+    case = Case("axi_reset", 110)
+    count = samples_for(12000)
+
+    # RX 2 cycles after TX, so that S 0 to 2 pair the same TX sample. NCO_STEP
+    # stays 0, the value that the AXI reset restores, so the basis keeps its phase.
+    scenario = traffic.Traffic(case.rng, count, delay=5, guard=GUARD, nco_step=0, rx_phase=0)
+    case.setup(delay=5, nco_step=0)
+    parts = []
+
+    # Learn, then cancel with the weights held and move D and S to 21 and 7
+    case.write(4000, "CONTROL", 0x1)
+    case.write(4100, "DELAY", 21 | 7 << 16)
+    release = case.axi_reset(4400, 5)
+    case.read(release + 20, "DELAY")
+    case.read(release + 20, "CONTROL")
+    visible = next(t for t in scenario.tx_cycles if t >= release + 80 and t % 2 == 0)
+    case.write_visible_at(visible, "CONTROL", 0x1)
+    parts.append(("D 21 S 7, canceller on", visible))
+
+    # Learn again with S 2, then reset while adapting. The reset starts in the cycle
+    # before a TX valid, so that S falls 2 cycles after that sample is accepted.
+    case.write(5600, "P0", P0)
+    case.write(5600, "MEAS_VAR0", MEAS_VAR)
+    case.write(5600, "MEAS_VAR1", MEAS_VAR)
+    case.write(5600, "DELAY", 5 | GUARD << 16)
+    case.write(5600, "CONTROL", 0x7)
+    start = next(t for t in scenario.tx_cycles if t >= 8400 and t % 2 == 1) - 1
+    release = case.axi_reset(start, 4)
+    case.read(release + 20, "DELAY")
+    visible = case.write_visible_at(release + 100, "CONTROL", 0x1)
+    parts.append(("D 5 S 2, adapting", visible))
+
+    # D alone moved, with the canceller off
+    case.write(9300, "CONTROL", 0x0)
+    case.write(9300, "DELAY", 9)
+    release = case.axi_reset(9500, 6)
+    case.read(release + 20, "DELAY")
+    visible = case.write_visible_at(release + 100, "CONTROL", 0x1)
+    parts.append(("D 9 S 0, canceller off", visible))
+
+    # DELAY kept at its reset value, so the reset sets no pairing, and the enable
+    # raised at the release, which an RX valid meets in the cycle before its handshake
+    start = next(r for r in scenario.rx_cycles if r >= 10400 and r % 2 == 1) - 13
+    release = case.axi_reset(start, AXI_RESET_MIN)
+    case.events.append((release, "WR", (ADDRESS["CONTROL"], 0x1)))
+    parts.append(("DELAY kept, enable at the release", release))
+
+    end = last_cycle(scenario)
+    case.read_all(end + 100)
+    events, model = case.build(scenario.events(), end + 100)
+
+    # A1 leaves the case alone, so its bench replays it as A0's does
+    a1 = pimc_model.Pimc(changes=pimc_model.A1_CHANGES).run(events)
+    if a1.residuals != model.residuals or [r.value for r in a1.reads] != [r.value for r in model.reads]:
+        raise RuntimeError("axi_reset: revision A1 gives other residuals or reads")
+
+    # Each re-enable cancels the PIM again, because D 5 and S 0 pair as the traffic
+    # does. The weights have taken about 30 updates per branch, and a pairing one
+    # TX sample off leaves the residuals near the RX level.
+    results = []
+    for what, visible in parts:
+        gain = cancellation_db(model, visible + 100, visible + 600)
+        if gain is None or gain < CANCELLED_DB:
+            raise RuntimeError("axi_reset: %s cancels only %s dB" % (what, gain))
+        results.append("%s %.0f dB" % (what, gain))
+    return events, model, "AXI resets with D and S moved and kept, cancellation after each: " + \
+        ", ".join(results)
+
+
 # Revision A1 cases
 
 # Flags on samples 0 to 13 after the own sample of a running update reach
@@ -584,6 +681,7 @@ CASES = {
     "saturation": case_saturation,
     "restart": case_restart,
     "silent": case_silent,
+    "axi_reset": case_axi_reset,
 }
 
 

@@ -413,7 +413,7 @@ WINDOW_DEPTH = 512
 UPDATE_PERIOD = 16
 
 # Changes of revision A1 over A0: (a) a gain-step flag stops the commit of its
-# branch's update, (b) residuals saturate at -32767
+# branch's update and passes the turn, (b) residuals saturate at -32767
 A1_CHANGES = frozenset("ab")
 
 
@@ -767,8 +767,12 @@ class Pimc:
         last = cycle + 2 * length + 1
         last += last & 1
         for name, value in SETTING_RESET.items():
+            changed = self.setting[name].at(first + 1) != value
             self.setting[name].change(first + 2, value)
-            self._schedule(first + 2, "setting", name, core=False)
+
+            # The window sees a change of D or S as a DELAY write, and no pairing if both stay
+            if name != "DELAY" or changed:
+                self._schedule(first + 2, "setting", name, core=False)
         self.axi_regs = dict(SETTING_RESET)
         self.axi_blocked = (first + 2, last + 2)
 
@@ -1003,7 +1007,8 @@ class Pimc:
             match = (update and not job.matched and record is not None
                      and record["index"] == job.sample)
             commit = match and record["cancelled"] and self.adapt_enabled(branch, cycle)
-            if "a" in self.changes and match and record["gain_step"][branch]:
+            flagged = "a" in self.changes and match and record["gain_step"][branch]
+            if flagged:
                 commit = False
             cancel = (rise[branch] or (update and not committed and fall[branch])
                       or (match and not commit)
@@ -1020,6 +1025,10 @@ class Pimc:
                 self._finish(cycle, job)
                 self.job = None
                 self.free_from = cycle + 1
+
+            # A flagged own sample passes the turn, so that the other branch is served next
+            if flagged:
+                self.turn = 1 - branch
             if self.job is None:
                 self._schedule(cycle + 1, "wake", None)
 

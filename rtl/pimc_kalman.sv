@@ -160,7 +160,8 @@ module pimc_kalman #(
   logic        start_noise;
   logic        start_update;
   logic        start_branch;
-  logic        match;
+  // Keep the residual match as a net of its own, because the gain-step change of a metal-only respin taps it
+  (* keep *) logic match;
   logic        cancel;
   logic        finish;
   logic        job_end;

@@ -79,6 +79,9 @@ module pimc_window #(
   logic                          pairing;
 
   logic [8:0]                    delay_local;
+  logic [3:0]                    delay_s_local;
+  logic                          delay_changed;
+  logic                          delay_event;
   logic signed [31:0]            base;
   logic signed [31:0]            pair_from_align;
   logic signed [31:0]            pair_from_step;
@@ -193,6 +196,25 @@ module pimc_window #(
     end
   end
 
+  // Keep local copies of D and S. A change without a DELAY write comes from
+  // the AXI reset, and it must align the window again as a write does, because
+  // the alignment holds the S offset of the last write. No pairing or fill
+  // uses D in the two cycles after either event, so the copy is never late.
+  assign delay_changed = (delay_local != delay_d) | (delay_s_local != delay_s);
+  assign delay_event = delay_written | delay_changed;
+
+  clock_gate u_delay_gate (
+    .clk     (clk),
+    .enable  (delay_changed | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_local <= delay_d;
+    delay_s_local <= delay_s;
+  end
+
   // Keep the last 15 cycles of TX acceptances for the spacing S
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,7 +256,7 @@ module pimc_window #(
   // Alignment, as of the previous cycle, and the same plus one
   clock_gate u_align_gate (
     .clk     (clk),
-    .enable  (advance | delay_written | ~rst_n),
+    .enable  (advance | delay_event | ~rst_n),
     .scan_en (scan_en),
     .gclk    (align_clk)
   );
@@ -243,7 +265,7 @@ module pimc_window #(
     if (!rst_n) begin
       align <= -32'sd1;
       align_step <= '0;
-    end else if (delay_written) begin
+    end else if (delay_event) begin
       align <= align_load;
       align_step <= align_step_load;
     end else begin
@@ -257,7 +279,7 @@ module pimc_window #(
     if (!rst_n) begin
       lead_stale <= 1'b0;
     end else begin
-      lead_stale <= delay_written;
+      lead_stale <= delay_event;
     end
   end
 
@@ -301,8 +323,8 @@ module pimc_window #(
   end
 
   assign rise = cancel_en & ~cancel_seen;
-  assign pending_now = pending | tx_overrun | rx_overrun | rise | delay_written;
-  assign blocked = delay_written | (block_count != 4'd0);
+  assign pending_now = pending | tx_overrun | rx_overrun | rise | delay_event;
+  assign blocked = delay_event | (block_count != 4'd0);
   assign pairing = rx_accept & pending_now & ~blocked;
   assign rx_cancelled = cancel_en & ~pending_now;
 
@@ -312,7 +334,7 @@ module pimc_window #(
       block_count <= '0;
     end else begin
       pending <= pending_now & ~pairing;
-      if (delay_written) begin
+      if (delay_event) begin
         block_count <= BLOCK_CYCLES - 4'd1;
       end else if (block_count != 4'd0) begin
         block_count <= block_count - 4'd1;
@@ -336,18 +358,6 @@ module pimc_window #(
     end
   end
 
-  // Keep a local copy of D for the tap arithmetic. No pairing or fill uses
-  // D in the two cycles after a DELAY write, so the copy is never late.
-  clock_gate u_delay_gate (
-    .clk     (clk),
-    .enable  ((delay_local != delay_d) | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (delay_clk)
-  );
-
-  always_ff @(posedge delay_clk) begin
-    delay_local <= delay_d;
-  end
 
   // Tap-0 index of the sample accepted now, selected as in the lead
   assign pair_from_align = align - $signed({23'd0, delay_local});
@@ -415,7 +425,7 @@ module pimc_window #(
 
   // Arbitrate the single port: write, then shadow fill, then tap-0 read
   assign grant_write = write_request;
-  assign grant_fill = ~grant_write & fill_want & ~delay_written & ~lead_stale;
+  assign grant_fill = ~grant_write & fill_want & ~delay_event & ~lead_stale;
   assign grant_normal = ~grant_write & ~grant_fill & (rx_accept | normal_waiting);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -468,9 +478,9 @@ module pimc_window #(
       flight_2 <= '0;
       flight_3 <= '0;
     end else begin
-      flight_1 <= shift_tag(tag_new, advance, delay_written, rise);
-      flight_2 <= shift_tag(flight_1, advance, delay_written, rise);
-      flight_3 <= shift_tag(flight_2, advance, delay_written, rise);
+      flight_1 <= shift_tag(tag_new, advance, delay_event, rise);
+      flight_2 <= shift_tag(flight_1, advance, delay_event, rise);
+      flight_3 <= shift_tag(flight_2, advance, delay_event, rise);
     end
   end
 
@@ -511,7 +521,7 @@ module pimc_window #(
       if (rise) begin
         head_nonzero <= '0;
       end
-      if (delay_written) begin
+      if (delay_event) begin
         head_valid <= '0;
       end
     end

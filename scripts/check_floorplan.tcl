@@ -291,7 +291,6 @@ set keepout_x [expr {[lindex $target_keepout_center 0] * $die_width}]
 set keepout_y [expr {[lindex $target_keepout_center 1] * $die_height}]
 set half [expr {$target_keepout_size / 2}]
 set outer [expr {$half + $target_keepout_halo}]
-lassign [lmap value [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] [expr {$keepout_x + $half}] [expr {$keepout_y + $half}]] {dbu $value}] keep_x1 keep_y1 keep_x2 keep_y2
 lassign [lmap value [list [expr {$keepout_x - $outer}] [expr {$keepout_y - $outer}] [expr {$keepout_x + $outer}] [expr {$keepout_y + $outer}]] {dbu $value}] halo_x1 halo_y1 halo_x2 halo_y2
 set covered 0
 foreach blockage [$block getBlockages] {
@@ -307,12 +306,12 @@ foreach layer_name {met1 met2 met3} {
     set covered 0
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= $keep_x1 && [$box yMin] <= $keep_y1
-            && [$box xMax] >= $keep_x2 && [$box yMax] >= $keep_y2} {
+        if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= $halo_x1 && [$box yMin] <= $halo_y1
+            && [$box xMax] >= $halo_x2 && [$box yMax] >= $halo_y2} {
             set covered 1
         }
     }
-    check "keep-out $layer_name" $covered "routing blockage over the monitor"
+    check "keep-out $layer_name" $covered "routing obstruction over the monitor and its halo"
 }
 set intruders {}
 foreach inst [$block getInsts] {
@@ -324,7 +323,7 @@ foreach inst [$block getInsts] {
 }
 check "keep-out cells" [expr {[llength $intruders] == 0}] "[llength $intruders] instances inside [lrange $intruders 0 4]"
 
-# Routed shapes on met1 to met3 over the monitor, vias included
+# Routed shapes on met1 to met3 over the monitor and its halo, vias included
 set routed_nets 0
 set supply_shapes 0
 set keepout_shapes {}
@@ -344,7 +343,7 @@ foreach net [$block getNets] {
                 set blocked 1
             }
         }
-        if {$blocked && $x1 < $keep_x2 && $keep_x1 < $x2 && $y1 < $keep_y2 && $keep_y1 < $y2} {
+        if {$blocked && $x1 < $halo_x2 && $halo_x1 < $x2 && $y1 < $halo_y2 && $halo_y1 < $y2} {
             lappend keepout_shapes "[$net getName] [join $layers -]"
         }
     }
@@ -355,7 +354,7 @@ if {$routed_nets == 0} {
     set detail "$routed_nets routed signal nets and $supply_shapes supply shapes checked"
 }
 check "keep-out wires" [expr {[llength $keepout_shapes] == 0}] \
-    "$detail, [llength $keepout_shapes] on met1 to met3 over the monitor [lrange $keepout_shapes 0 4]"
+    "$detail, [llength $keepout_shapes] on met1 to met3 over the monitor and its halo [lrange $keepout_shapes 0 4]"
 
 # Rows: none under the keep-out, none shorter than the tap rule
 set short_rows 0

@@ -283,6 +283,7 @@ module pimc_tb;
   // Stream drivers
 
   int gain_step_percent = 0;
+  logic [1:0] gain_step_every = 2'b00;
   int last_tx_driven = -1000;
   int last_rx_driven = -1000;
 
@@ -316,8 +317,8 @@ module pimc_tb;
   task automatic drive_rx_random();
     logic flag0;
     logic flag1;
-    flag0 = ($urandom_range(99) < gain_step_percent);
-    flag1 = ($urandom_range(99) < gain_step_percent);
+    flag0 = ($urandom_range(99) < gain_step_percent) || gain_step_every[0];
+    flag1 = ($urandom_range(99) < gain_step_percent) || gain_step_every[1];
     drive_rx(16'($urandom), 16'($urandom), 16'($urandom), 16'($urandom), flag0, flag1);
   endtask
 
@@ -2821,9 +2822,66 @@ module pimc_tb;
 
   // Directed run: gain-step flags
 
+  localparam real UPDATE_RATE_MIN = 300000.0;
+  localparam int RATE_START_CYCLES = 3000;
+  localparam int RATE_WINDOW_CYCLES = 60000;
+
+  // Rate of the branch that is not flagged, with both adapting and every RX sample flagged on the other
+  task automatic gainstep_rate(input int flagged, output real rate);
+    write_result_t enable;
+    read_result_t first;
+    read_result_t second;
+    logic [11:0] counter;
+    int enable_edge;
+    int counted;
+    counted = 1 - flagged;
+    counter = counted ? REG_UPDATES1 : REG_UPDATES0;
+    note($sformatf("gainstep: UPDATES%0d over %0d cycles with every RX sample flagged on branch %0d, both adapting",
+                   counted, RATE_WINDOW_CYCLES, flagged));
+
+    // Settings of the rate trial, then the enable with the flags on
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_DELAY, 32'h6);
+    reg_write(REG_P0, 32'h04000000);
+    reg_write(REG_MEAS_VAR0, 32'h4000);
+    reg_write(REG_MEAS_VAR1, 32'h4000);
+    reg_write(REG_PROC_VAR0, 32'h100);
+    reg_write(REG_PROC_VAR1, 32'h100);
+    gain_step_every = flagged ? 2'b10 : 2'b01;
+    traffic_start(1, 2);
+    axi_write_full(REG_CONTROL, 32'h7, 4'hf, 0, 0, enable);
+    if (enable.aborted || enable.resp != RESP_OKAY)
+      report_error("gainstep: CONTROL write of the rate trial failed");
+    enable_edge = (enable.aw_edge > enable.w_edge) ? enable.aw_edge : enable.w_edge;
+
+    // Count over the window
+    wait_until(enable_edge + RATE_START_CYCLES);
+    axi_read_full(counter, first);
+    wait_until(first.ar_edge + RATE_WINDOW_CYCLES);
+    axi_read_full(counter, second);
+    traffic_stop();
+    gain_step_every = 2'b00;
+    reg_write(REG_CONTROL, 32'h1);
+    check_status_counts($sformatf("gainstep with branch %0d flagged throughout:", flagged), 0);
+    if (first.resp != RESP_OKAY || second.resp != RESP_OKAY) begin
+      report_error($sformatf("gainstep: a read of UPDATES%0d failed", counted));
+      rate = 0.0;
+      return;
+    end
+
+    rate = real'(second.data - first.data) / (real'(second.ar_edge - first.ar_edge) * period_ns * 1.0e-9);
+    note($sformatf("gainstep: UPDATES%0d %0d -> %0d over %0d cycles, %0.0f updates/s with branch %0d flagged",
+                   counted, first.data, second.data, second.ar_edge - first.ar_edge, rate, flagged));
+    if (rate < UPDATE_RATE_MIN)
+      report_error($sformatf("gainstep: branch %0d commits %0.0f updates/s while branch %0d is flagged, at least %0.0f required",
+                             counted, rate, flagged, UPDATE_RATE_MIN));
+  endtask
+
   task automatic run_gainstep();
     int spacing;
     int rx_offset;
+    real rate0;
+    real rate1;
     note("gainstep: GAIN_STEP0/1 equal the flagged accepted RX samples, on every clk and axi_clk phase");
     exact_from_cycle = 0;
     reg_write(REG_CONTROL, 32'h1);
@@ -2864,6 +2922,12 @@ module pimc_tb;
     traffic_stop();
     check_status_counts("gainstep with every sample flagged:", 1);
     gain_step_percent = 0;
+
+    // Update rate of each branch while every sample is flagged on the other
+    exact_until_cycle = cycle;
+    gainstep_rate(0, rate1);
+    gainstep_rate(1, rate0);
+    $display("FIGURE flagged_updates_per_s %0d", longint'((rate0 < rate1) ? rate0 : rate1));
   endtask
 
   // Start, watchdog and end of a run
@@ -2944,6 +3008,33 @@ module pimc_tb;
     $finish;
   endtask
 
+  // Second part of a run: both resets held, then a start from cycle 0 as in start_run
+  task automatic restart_run();
+    if (outstanding.size() > 0)
+      report_error($sformatf("%0d accepted RX samples never answered before the restart, the oldest from cycle %0d",
+                             outstanding.size(), outstanding[0].cycle));
+
+    // The case engines of a first part would still be running
+    if (stim.size() > 0)
+      report_error("a run that replays a case takes no second part");
+    note("restart: both resets, then the second part from cycle 0");
+
+    // Hold both resets while the monitors see each domain in reset
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(2 * AXI_RESET_MIN + 4);
+
+    // Count from the release again, keeping the axi_clk phase
+    cycle = -preroll_cycles - 1 + ((cycle - preroll_cycles - 1) & 1);
+    exact_from_cycle = 1 << 30;
+    exact_until_cycle = 1 << 30;
+    gain_step_percent = 0;
+    gain_step_every = 2'b00;
+    wait_until(0);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2989,10 +3080,13 @@ module pimc_tb;
       // One TX branch silent, zero measurement noise variance written
       "silent": run_case(test_name);
 
-      // Each reset alone in mid-traffic and in each cycle of a transfer between the clocks
+      // Each reset alone in mid-traffic and in each cycle of a transfer between the clocks,
+      // then the pairing after AXI resets that move D and S
       "resets": begin
         watchdog_cycles = 40000;
         run_resets();
+        restart_run();
+        run_case("axi_reset");
       end
       // AXI commands become one clk cycle: W1C against a new event
       "axi": begin
@@ -3003,7 +3097,7 @@ module pimc_tb;
       "limits": run_limits();
       // Gain-step counting on every phase between the clocks
       "gainstep": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 20000 + 2 * (RATE_START_CYCLES + RATE_WINDOW_CYCLES + 2000);
         run_gainstep();
       end
       default: report_error($sformatf("unknown test %s", test_name));

@@ -80,11 +80,15 @@ proc buffered_nets {net} {
     return $nets
 }
 
-# The copy of a register's output with a pin nearest a point, so that a new load adds the least wire
+# The copy of a net, or of a register's output, with a pin nearest a point, so that a new load adds the least wire
 proc nearest_copy {register point} {
+    return [nearest_net [[output_iterm [find_inst $register]] getNet] $point]
+}
+
+proc nearest_net {source point} {
     set best ""
     set best_distance Inf
-    foreach net [buffered_nets [[output_iterm [find_inst $register]] getNet]] {
+    foreach net [buffered_nets $source] {
         foreach iterm [$net getITerms] {
             set distance [distance [$iterm getInst] $point]
             if {$distance < $best_distance} {
@@ -294,9 +298,12 @@ proc repeat_towards {change net from to name} {
 # Change (a): a sample whose gain-step flag is set starts no Kalman update for its branch
 # The residual flag that lets an update commit is cleared at its register's input when the running update's
 # branch has the gain-step flag of the same sample. The flags' registers sit by the RX pins, far from the
-# engine, so they reach the mask through spare inverters.
+# engine, so they reach the mask through spare inverters. The update so cancelled also passes the turn to
+# the other branch, as a finished update does: the turn's register takes the inverted branch where the
+# residual matches the running update and the selected flag is set. That flag still holds the residual's
+# own sample at the match.
 proc change_a {} {
-    global a1_cancelled_register a1_gain_flag_registers a1_branch_register
+    global a1_cancelled_register a1_gain_flag_registers a1_branch_register a1_turn_register a1_match_net
 
     # Find the residual flag's register and its input
     set cancelled [find_inst $a1_cancelled_register]
@@ -330,6 +337,43 @@ proc change_a {} {
     connect_pin $invert A $masked_n
     connect_pin $invert Y $masked
     connect_pin $cancelled D $masked
+
+    # Find the turn's register, its input and the residual match
+    set turn [find_inst $a1_turn_register]
+    set turn_input [[$turn findITerm D] getNet]
+    set match [[block] findNet [escaped $a1_match_net]]
+    if {$match eq "NULL"} {
+        error "change (a): no net $a1_match_net"
+    }
+    set turn_site [inst_center $turn]
+    stage_log [format "change (a): turn at (%.1f, %.1f) um, the input of %s" \
+        [um [lindex $turn_site 0]] [um [lindex $turn_site 1]] [$turn getName]]
+
+    # Restore the selected flag's polarity at the mask, and repeat it to the turn's register
+    set step_invert [take_spare a sky130_fd_sc_hd__inv_1 $select_point $site]
+    set step [new_net a update_step]
+    connect_pin $step_invert A $no_step
+    connect_pin $step_invert Y $step
+    set step [repeat_towards a $step [inst_center $step_invert] $turn_site update_step]
+
+    # Pass the turn where the residual matches and the flag is set, and hold the old input elsewhere
+    set pass_gate [take_spare a sky130_fd_sc_hd__nand2_1 $turn_site $turn_site]
+    set hold_invert [take_spare a sky130_fd_sc_hd__inv_1 $turn_site $turn_site]
+    set turn_select [take_spare a sky130_fd_sc_hd__mux2i_1 $turn_site $turn_site]
+    set pass_n [new_net a turn_pass_n]
+    connect_pin $pass_gate A [nearest_net $match [inst_center $pass_gate]]
+    connect_pin $pass_gate B $step
+    connect_pin $pass_gate Y $pass_n
+    set held_n [new_net a turn_held_n]
+    connect_pin $hold_invert A $turn_input
+    connect_pin $hold_invert Y $held_n
+    set turn_point [inst_center $turn_select]
+    connect_pin $turn_select A0 [nearest_copy $a1_branch_register $turn_point]
+    connect_pin $turn_select A1 $held_n
+    connect_pin $turn_select S $pass_n
+    set next [new_net a turn_next]
+    connect_pin $turn_select Y $next
+    connect_pin $turn D $next
 }
 
 # Change (b): a residual output never reads -32,768

@@ -26,13 +26,7 @@ set misses [lmap {line reason} $misses {set line}]
 check constraints [expr {[llength $misses] == 0}] "[llength $misses] unmatched objects [lrange $misses 0 4]"
 
 # Constrain every endpoint
-tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $setup_log -> unconstrained
-set unclocked 0
-regexp {There are (\d+) register/latch pins with no clock} $setup_log -> unclocked
-check endpoints [expr {$unconstrained == 0 && $unclocked == 0}] \
-    "$unconstrained unconstrained endpoints, $unclocked unclocked register pins"
+source flow/lib/ci_endpoints.tcl
 
 # Hold every macro fixed inside the core, on the grid, clear of the others and of blockages
 set core [$block getCoreArea]

@@ -7,7 +7,7 @@ file mkdir $build_dir/handoff
 read_physical_views
 read_db $build_dir/6_final.odb
 
-# Find the monitor area on each layer that the keep-out blocks
+# Find the keep-out obstruction on each blocked layer
 set keepout {}
 foreach obstruction [[block] getObstructions] {
     set box [$obstruction getBBox]
@@ -27,9 +27,10 @@ foreach layer_name $keepout_blocked_layers {
 set raw $lef.whole
 write_abstract_lef -bloat_occupied_layers $raw
 
-# Cut the monitor area out of the met1 to met3 obstructions
-# The abstract writer covers every used layer whole, which would close the monitor area to the top's
-# routing, so each obstruction rectangle is split into the parts south, north, west and east of it.
+# Open the keep-out in the met1 to met3 obstructions
+# The abstract writer covers every used layer whole, which would close the keep-out to the top's routing,
+# so each obstruction rectangle is split into the parts south, north, west and east of the block's own
+# obstruction, which spans the monitor and its halo.
 proc cut_rect {rect hole} {
     lassign $rect x1 y1 x2 y2
     lassign $hole hx1 hy1 hx2 hy2

@@ -15,6 +15,9 @@ set a1_route_end_iteration 64
 set a1_cancelled_register {u_mac.res_cancelled$_DFF_P_}
 set a1_gain_flag_registers {{u_mac.diff_gain[0]$_DFF_P_} {u_mac.diff_gain[1]$_DFF_P_}}
 set a1_branch_register {u_kalman.branch$_DFF_PN0_}
+# and, for the turn, its register and the residual match
+set a1_turn_register {u_kalman.turn$_DFFE_PN0P_}
+set a1_match_net u_kalman.match
 
 # Change (b): the residual outputs, 16 bits each
 set a1_residual_ports {res_i0 res_q0 res_i1 res_q1}

@@ -41,7 +41,6 @@ foreach {west east} [list $bank0 $bank1 $bank2 $bank3] {
 }
 
 # Reserve the process monitor keep-out
-# The hard placement blockage covers the halo; met1 to met3 are blocked over the monitor itself.
 set keepout_x [expr {[lindex $keepout_center 0] * $die_width}]
 set keepout_y [expr {[lindex $keepout_center 1] * $die_height}]
 set half [expr {$keepout_size / 2.0}]
@@ -50,8 +49,8 @@ create_blockage -region [list [expr {$keepout_x - $outer}] [expr {$keepout_y - $
     [expr {$keepout_x + $outer}] [expr {$keepout_y + $outer}]]
 foreach layer_name $keepout_blocked_layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    odb::dbObstruction_create $block $layer [dbu [expr {$keepout_x - $half}]] [dbu [expr {$keepout_y - $half}]] \
-        [dbu [expr {$keepout_x + $half}]] [dbu [expr {$keepout_y + $half}]]
+    odb::dbObstruction_create $block $layer [dbu [expr {$keepout_x - $outer}]] [dbu [expr {$keepout_y - $outer}]] \
+        [dbu [expr {$keepout_x + $outer}]] [dbu [expr {$keepout_y + $outer}]]
 }
 stage_log [format "keep-out centred at (%.2f, %.2f)" $keepout_x $keepout_y]
 

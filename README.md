@@ -207,7 +207,7 @@ Closed:
 * The hand-off views of A0 (`make handoff`), built from r14's signed-off
   database and read back in new sessions (`doc/integration.rst`), and built
   again from r15's identical database: GDS, LEF
-  with the monitor area open on met1 to met3, netlists without and with
+  with the monitor and its halo open on met1 to met3, netlists without and with
   supply pins, SPEF and Liberty at each corner, each corner's Liberty in a
   session of its own, and a standalone SDC for each mode.
 
@@ -314,7 +314,7 @@ Other targets:
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds` |
 | `make eco`, `make antenna` | the routed repair stage on the detailed route (corner extraction, port register clocks, clock pin slew at tt, slew, setup and hold repair, new nets timed on their global routes, reroute of the touched nets) and the antenna repair after it |
 | `make landing` | an mcon and a met1 pad on every open spare gate output, after the antenna stage; the final database is finished from it |
-| `make handoff`, `make handoff-a1` | the hand-off views of A0 in `build/pimc/handoff`, or of A1 in `build/a1/handoff`: GDS, LEF with the monitor area open on met1 to met3, netlists without and with supply pins, and SPEF and Liberty at each corner and SDC for each mode (`doc/integration.rst`) |
+| `make handoff`, `make handoff-a1` | the hand-off views of A0 in `build/pimc/handoff`, or of A1 in `build/a1/handoff`: GDS, LEF with the monitor and its halo open on met1 to met3, netlists without and with supply pins, and SPEF and Liberty at each corner and SDC for each mode (`doc/integration.rst`) |
 | `make signoff` | every stage to GDS, the whole `signoff run` in both modes, and the project's own checks below, for A0 and then A1; A1's synthesis runs beside A0's flow and A1's ECO stage beside A0's sign-off, and A1's sign-off (`SIGNOFF_A1_JOBS`, 6) starts when A0's (`SIGNOFF_A0_JOBS`, 8) has ended; the memory peak and wall time of each go to `build/signoff/memory.log`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan` | utilization, keep-out (cells and met1 to met3 wires), pin edges, macro orientations, routing layers, spare share and reach, spare flops and chains, and on a routed database the spare output landings |
 | `make clock-report` | insertion delay, skew and clock pin slew of both trees at each corner, on sign-off's extraction in `make signoff`; `clock-report-bad` must fail |
