@@ -44,8 +44,8 @@ Plan review
        converged factor.
      - medium
      - A branch is initialized at reset and at each rising edge of its
-       ``adapt_en``, with p0 taken at that edge, and no update starts
-       before this ends.
+       ``adapt_en``, with p0 taken at the start of the initialization,
+       and no update starts before this ends.
      - ``restart``
    * - R4
      - The rank-one step was counted at 12 cycles, but its loop through the

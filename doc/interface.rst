@@ -60,8 +60,9 @@ Registers
 
 Byte addresses, 32-bit registers. Settings live in the ``axi_clk`` domain
 and are reset by ``axi_rst_n``. Status registers live in the ``clk`` domain
-and are reset by ``rst_n``. Unlisted addresses read as 0 and ignore writes,
-with an OKAY response. ``wstrb`` is honoured byte by byte on settings.
+and are reset by ``rst_n``. Address bits [1:0] are ignored. Unlisted
+addresses read as 0 and ignore writes, with an OKAY response. ``wstrb`` is
+honoured byte by byte on settings.
 
 =======  ================  ====  ===========  ========================================
 offset   name              type  reset        fields
@@ -80,23 +81,33 @@ offset   name              type  reset        fields
 0x020    ``PROC_VAR1``     RW    0x00000100   q of branch 1, unit 2^-34
 0x040    ``STATUS``        W1C   0            [0] ``tx_overrun``, [1] ``rx_overrun``,
                                               [2] ``rsqrt_zero`` (sticky);
-                                              [8] ``init_busy`` (live, read only)
+                                              [8] ``init_busy`` (live, read only): 1
+                                              from an initialization's request,
+                                              also while it waits behind another
+                                              job, until it ends
 0x044    ``SPACING``       RO    0x000000FF   [7:0] least, [15:8] greatest cycles from
                                               the newest ``tx_valid`` to each
                                               ``rx_valid``, saturating at 255
                                               (255 before the first TX sample);
-                                              cleared by any write
+                                              any write returns it to its reset
+                                              value (least 255, greatest 0)
 0x048    ``GAIN_STEP0``    RO    0            RX samples flagged on branch 0
 0x04C    ``GAIN_STEP1``    RO    0            RX samples flagged on branch 1
-0x050    ``UPDATES0``      RO    0            committed measurement updates, branch 0
-0x054    ``UPDATES1``      RO    0            committed measurement updates, branch 1
+0x050    ``UPDATES0``      RO    0            measurement updates of branch 0 that
+                                              ran to their end
+0x054    ``UPDATES1``      RO    0            measurement updates of branch 1 that
+                                              ran to their end
 0x058    ``UPDATE_LAT``    RO    0            greatest cycles from a committing
                                               residual to the adoption of its weights
 0x05C    ``RX_COUNT``      RO    0            accepted RX samples
 =======  ================  ====  ===========  ========================================
 
 The counters are 32 bits and wrap, except ``UPDATE_LAT``, which counts 16 bits
-and saturates. It counts on while new weights wait for the next sample.
+and saturates. ``UPDATES0`` and ``UPDATES1`` count an update when it ends,
+so a committed update that an initialization cancels is not counted.
+``UPDATE_LAT`` is updated when the weights are adopted, and its value
+includes the wait for the next sample's ``est_start``. It does not show a
+wait while the wait lasts.
 A ``STATUS`` write clears the flags whose bits are 1 only when ``wstrb[0]`` is
 set. A ``SPACING`` write clears it whatever ``wstrb`` holds. A read returns
 the value sampled at its address handshake, even if the register is written
@@ -161,7 +172,11 @@ write handshake at E                             the core uses the new setting f
                                                  An RX sample with ``rx_valid`` in cycle E-1 or
                                                  later sees the new ``CONTROL`` and ``DELAY``,
                                                  and a TX sample with ``tx_valid`` in cycle E or
-                                                 later reads the new ``NCO_STEP``.
+                                                 later reads the new ``NCO_STEP``. After a
+                                                 ``cancel_en`` rise, a TX sample with
+                                                 ``tx_valid`` in cycle E-1 or later counts as
+                                                 accepted since the rise, so it can be
+                                                 ``n_first``.
 ``STATUS`` or ``SPACING`` write at E             the register clears at edge E+1, and an event
                                                  that sets it at the same edge wins. An RX
                                                  sample taken at that edge leaves its spacing
@@ -257,8 +272,8 @@ item                               A0                                A1
                                                                      that sample's residual, and passes the
                                                                      turn to the other branch
 ``GAIN_STEP0``, ``GAIN_STEP1``     flagged accepted RX samples       the same count
-``UPDATES0``, ``UPDATES1``         committed measurement updates     the same, and an update cancelled by a
-                                                                     flag is not counted
+``UPDATES0``, ``UPDATES1``         measurement updates that ran to   the same, and an update cancelled by a
+                                   their end                         flag is not counted
 =================================  ================================  ========================================
 
 A flag on any other sample, or on the other branch, leaves a running update

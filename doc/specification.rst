@@ -153,10 +153,11 @@ of these events:
 * the core reset ends,
 * ``CONTROL.cancel_en`` rises,
 * either stream drops a valid (overrun),
-* ``DELAY`` is written, or its value changes without a write (the AXI reset
-  returns it to D = 5 and S = 0).
+* ``DELAY`` is written, whatever ``wstrb`` holds, or its value changes
+  without a write (the AXI reset returns it to D = 5 and S = 0).
 
-At that RX sample m0, ``np`` is the index of the newest accepted TX sample
+An RX sample accepted in the cycle in which a TX valid is dropped takes the
+new pairing. At that RX sample m0, ``np`` is the index of the newest accepted TX sample
 whose ``tx_valid`` came at least S cycles before the ``rx_valid`` (a TX valid
 in the same cycle as the RX valid counts when S is 0). The tap-0 index of
 sample m0 is ``base(m0) = np - D``, and each later RX sample advances it by
@@ -165,11 +166,12 @@ entry ``base(m) - tau`` of bank t.
 
 D and S come from the ``DELAY`` register. D is written as a 16-bit value
 and held between 5 and 500 (a smaller written value is raised to 5, a larger
-one lowered to 500). With
-the write latency of 12 cycles and valids 5 or 6 cycles apart in both
-streams, D = 5 leaves at least one sample of margin between the write of an
-entry and its first read. Because of this, a read never meets a write of the
-same entry.
+one lowered to 500). With the write latency of 12 cycles, the tap-0 read
+time given below and steady streams with valids 5 or 6 cycles apart, D = 5
+and S = 0 leave at least 2 cycles between the first cycle in which an entry
+can be read and its tap-0 read (4 cycles when the RX valids are 5 cycles
+apart), and every larger D or S adds to this. Because of this, a read never
+meets a write of the same entry.
 
 S is set clear of the one-cycle variation of the TX-to-RX spacing, which the
 ``SPACING`` register reports (see the integration notes in ``interface.rst``).
@@ -177,11 +179,15 @@ S is set clear of the one-cycle variation of the TX-to-RX spacing, which the
 A window entry reads as zero unless it was written after the latest rise of
 ``cancel_en``. The test is made when the entry is read. With ``n_first`` the
 index of the first TX sample accepted since that rise, entry x is valid when
-``x >= n_first``. The tap-0 entry of a sample after the pairing is read two
-cycles after the previous ``rx_valid``, and must then also have been written
-and not yet overwritten (fewer than 512 newer samples). Older taps keep the
-result of their first read. With D between 5 and 500 and steady streams the
-rule reduces to ``x >= n_first``.
+``x >= n_first``. After the core reset ``n_first`` is 0, so only entries
+written since the reset read as data, whatever ``cancel_en`` held through the
+reset. With r(k) the ``rx_valid`` cycle of RX sample k, the tap-0 entry of
+sample m, from the second sample after the pairing on, is read in cycle
+r(m-2)+2, one RX sample ahead. It reads as data only if its ``tx_valid`` was
+in cycle r(m-2)-11 or earlier (written) and fewer than 512 newer TX samples
+have their ``tx_valid`` in cycle r(m-2) or earlier (not overwritten). Older
+taps keep the result of their first read. With D between 5 and 500 and
+steady streams the rule reduces to ``x >= n_first``.
 
 A pairing is pending from its event until an RX sample takes it, also
 while ``cancel_en`` is 0, and RX
@@ -222,8 +228,8 @@ Kalman engine
 
 Each branch r has its own weights ``w`` (N complex, engine precision), its
 square-root covariance factor ``U`` (upper triangular, ``P = U U^H``, real
-positive diagonal), a counter of committed measurement updates modulo 16, and
-N cap flags. The measurement model is ``y = h^T w + noise`` with noise
+positive diagonal), a counter of measurement updates that ran to their
+end, modulo 16, and N cap flags. The measurement model is ``y = h^T w + noise`` with noise
 variance ``R_r``.
 
 Factor storage
@@ -330,12 +336,15 @@ Initialization
 ~~~~~~~~~~~~~~
 
 A branch is initialized after the core reset and at each rising edge of its
-``adapt_en`` bit: ``p0`` is taken at that moment, every ``U[j][j]`` is
+``adapt_en`` bit: ``p0`` is read at the start of the initialization, which
+can wait behind another job, every ``U[j][j]`` is
 written as ``(min(32767, isqrt(p0)), 0)``, every entry above the diagonal as
 0, the bank bit is set to A, the weights are cleared, the update counter and
 the cap flags are cleared. Cleared weights reach the MAC array like new
 weights. An initialization request cancels any running update of that branch
-first, so that no write of the old update follows the new factor.
+first, so that no write of the old update follows the new factor. An
+``adapt_en`` bit that stays 1 through a core reset, or is written to 1 during
+it, is not a rise, because the reset's own initializations cover the branch.
 
 Schedule
 ~~~~~~~~
@@ -345,18 +354,25 @@ or a process-noise update.
 
 * A pending initialization starts as soon as the engine is idle (branch 0
   first). A request for the branch whose job is running cancels that job.
-* A pending process-noise update starts as soon as the engine is idle.
+  An initialization requested by a ``CONTROL`` write with its handshake at E
+  starts in cycle E+1 at the earliest. An ``adapt_en`` rise in the cycle in
+  which that branch's pending initialization starts does not cancel it, and
+  gives one more initialization after it.
+* A pending process-noise update starts as soon as the engine is idle. It is
+  dropped when an initialization of its branch starts.
 * A measurement update starts only at an ``est_start``, while the engine is
   idle. It serves the branch whose turn it is when that branch's
   ``adapt_en`` is set and it has no pending job, else the other branch under
   the same rule. The estimate that starts there uses that branch's current
   weights, and the engine captures the basis vector of that estimate.
 * The update commits when the residual of that sample arrives, if the
-  sample was cancelled and the branch's ``adapt_en`` is still set. Then the
-  new factor, weights and bank bit are written, the update counter of the
-  branch is incremented and the turn passes to the other branch. Otherwise
-  the update ends without any write of weights, factor bank bit or counters,
-  and the turn stays.
+  sample was cancelled and the branch's ``adapt_en`` is still set. A
+  committed update writes the new factor, weights and bank bit, and when it
+  ends the update counter of the branch is incremented and the turn passes
+  to the other branch. A committed update that an initialization cancels
+  before its end is not counted and leaves the turn with its branch. An
+  update that does not commit ends without any write of weights, factor,
+  bank bit or counters, and the turn stays.
 * New weights are adopted at the first ``est_start`` after the update has
   written them.
 * Clearing ``adapt_en`` cancels an uncommitted measurement update of that
@@ -379,8 +395,11 @@ cancellation and NE = N(N+1)/2:
 =========================================  =====================================
 event                                      cycle
 =========================================  =====================================
-measurement update busy                    E+1 to E+NE+N+30 (E+75 at N = 8)
-its residual accepted (matching tag)       E+1 to E+NE+23, else it is cancelled
+measurement update busy                    E+1 to E+NE+N+30 (E+74 at N = 8)
+its residual accepted (matching tag)       E+1 to E+NE+23; without it, the
+                                           update is cancelled in cycle
+                                           E+NE+23 and the engine is idle
+                                           from E+NE+24
 new weights adopted                        first ``est_start`` at or after
                                            E+NE+N+31
 process-noise update idle again            X+NE+16 + sum over uncapped axes i
@@ -392,9 +411,10 @@ first initializations after reset          branch 0 at the engine's first
                                            cycle, branch 1 at NE+18
 =========================================  =====================================
 
-At 8 weights the innovation reaches new weights in the MAC array within 64
-cycles, and with both branches adapting and samples every 5.127 cycles each
-branch commits about 310,000 updates per second. The serial schedule meets
+At 8 weights the innovation reaches new weights in the MAC array within 69
+cycles (63 to 69, from a committing residual at E+11 or E+12 to the first
+``est_start`` from E+75), and with both branches adapting and samples every
+5.127 cycles each branch commits about 310,000 updates per second. The serial schedule meets
 300,000 updates per second only up to 8 weights (273,000 at 9 and 233,000
 at 10, from the engine's own simulation), so 9 and 10 weights need the
 interleaved process-noise schedule of the plan.
