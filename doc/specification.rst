@@ -628,6 +628,11 @@ buffers on its clock pin, because sign-off holds port registers within
 buffer beside it, shared by the late pins of its net within 60 um, because
 sign-off holds clock pins to 150 ps there. In r13 the trees reached the
 registers at a mean of 7.057 ns at ss, 3.939 ns at tt and 2.629 ns at ff.
+The changed nets are then routed again in detail and extracted once more.
+A driver that this last extraction still shows over a slew or
+capacitance limit is sized up to the next drive strength of its function,
+and its nets are routed again, in up to two rounds, because the resizer
+needs global routes that the nets left alone no longer have.
 
 RTL freeze
 ----------
@@ -776,12 +781,15 @@ takes the fewest idle inverters with no hop over 200 um, and of those
 chains the one whose longest hop is shortest. The spare groups stand about
 95 um apart along the column, so a hop passes every other group. A span of
 150 um gives hops of about 100 um and twice the nets to route, which left
-the routing step with markers (run r14a1b). The path has a full cycle, whereas the A0 commit gate, where the flag could also
-be applied, leaves too little of the cycle for the flag to cross the die.
+the routing step with markers (run r14a1b). The path has a full cycle,
+whereas the A0 commit gate, where the flag could also be applied, leaves too little of the cycle for the flag to cross the die.
+The select (a ``mux2i``) is taken nearest the ``res_cancelled`` register,
+and the mask's ``nand2`` and inverter nearest the select, because the
+size-1 ``mux2i`` drives both the mask and the turn's inverter.
 The turn's register (``u_kalman.turn``) takes the same selected flag. At
 the match, two cycles after the ``diff_gain`` registers load, they still
 hold the residual's own sample, because the next sample loads them five or
-more cycles after. An inverter at the mask restores the flag's polarity and
+more cycles after. An inverter beside the select restores the flag's polarity and
 repeats it, through an even number of spare inverters, to a ``nand2`` beside
 the turn's register, which joins it with the residual match
 (``u_kalman.match``, a net that A0 keeps for this change). A ``mux2i``, with
@@ -812,8 +820,11 @@ run                                          stimulus
 ===========================================  ==========================================
 ``+test=workload``                           the A0 workload (2% of samples flagged per
 ``+cases=tests/cases/a1a_gain_step``         branch) with A1 residuals and reads
-``+test=gainstep +then=gainflag``            the A0 ``gainstep`` run, then both resets
-``+cases=tests/cases/a1a_gain_step``         and the ``gainflag`` case: a flag on branch
+``+test=gainstep +then=gainflag``            the A0 ``gainstep`` run, whose two rate
+``+cases=tests/cases/a1a_gain_step``         trials flag every sample of one branch and
+                                             require 300,000 updates/s of the other,
+                                             then both resets and the ``gainflag``
+                                             case: a flag on branch
                                              0, branch 1 and both, on each of samples 0
                                              to 13 counted from the own sample of a
                                              running update of each branch, during

@@ -313,13 +313,15 @@ proc change_a {} {
     stage_log [format "change (a): site at (%.1f, %.1f) um, the input of %s" \
         [um [lindex $site 0]] [um [lindex $site 1]] [$cancelled getName]]
 
-    # Take the select and the mask at the site, ahead of the repeaters that might use the spares there
+    # Take the select at the site and the mask beside the select, ahead of the repeaters that might use the
+    # spares there. The size-1 mux2i drives the mask and the turn's inverter, and in run r19, with the mask
+    # taken at the site, 100 um from the select, that net reached 0.897 ns at ss.
     set select [take_spare a sky130_fd_sc_hd__mux2i_1 $site $site]
-    set mask [take_spare a sky130_fd_sc_hd__nand2_1 $site $site]
-    set invert [take_spare a sky130_fd_sc_hd__inv_1 $site $site]
+    set select_point [inst_center $select]
+    set mask [take_spare a sky130_fd_sc_hd__nand2_1 $select_point $site]
+    set invert [take_spare a sky130_fd_sc_hd__inv_1 [inst_center $mask] $site]
 
     # Select the running branch's gain-step flag, inverted
-    set select_point [inst_center $select]
     set no_step [new_net a no_gain_step]
     foreach flag $flags pin {A0 A1} index {0 1} {
         set net [repeat_towards a [[output_iterm $flag] getNet] [inst_center $flag] $select_point step${index}]

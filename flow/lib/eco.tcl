@@ -359,4 +359,78 @@ save_stage 5_3_eco
 # Extract the result again and time it as sign-off will
 extract_corners $build_dir/5_3_eco.odb $build_dir/5_3_eco_result
 report_corners "extracted, after repair"
+
+# Drivers of the nets that the timing shows over a slew or capacitance limit
+proc violating_drivers {} {
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+    set drivers [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net eq ""} {
+            set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]]
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+# The next larger drive strength of a cell's function that the flow may use
+proc next_size {master_name} {
+    global dont_use_cells
+    if {![regexp {^(.*_)(\d+)$} $master_name -> stem size]} {
+        return ""
+    }
+    for {set next [expr {$size + 1}]} {$next <= 16} {incr next} {
+        set master [[ord::get_db] findMaster $stem$next]
+        if {$master eq "NULL"} {
+            continue
+        }
+        set usable 1
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $stem$next]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            return $master
+        }
+    }
+    return ""
+}
+
+# Size up the drivers that the detailed route left over a slew or capacitance limit, on its extraction, and
+# route their nets again. The route of the changed nets can come out longer than their global routes: in run
+# r19 an o21ai_0 drove an xor2_2 at 0.7509 ns at ss, against 0.75. The resizer can't serve here, because it
+# rebuilds nets from global routes, and the nets that were not routed again have none (RSZ-0074).
+for {set round 1} {$round <= $eco_final_rounds} {incr round} {
+    set drivers [violating_drivers]
+    if {[llength $drivers] == 0} {
+        break
+    }
+    set mark [connections]
+    global_route -start_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+    foreach name $drivers {
+        set inst [[block] findInst $name]
+        set master [expr {$inst eq "NULL" ? "" : [next_size [[$inst getMaster] getName]]}]
+        if {$master eq ""} {
+            stage_log "final round $round: $name has no larger size"
+            continue
+        }
+        stage_log "final round $round: $name from [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+    }
+    legalize_changes $mark
+    global_route -end_incremental -allow_congestion
+    stage_log "final round $round: [llength [touched_nets $mark [connections]]] nets to route again"
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+    check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
+    save_stage 5_3_eco
+    extract_corners $build_dir/5_3_eco.odb $build_dir/5_3_eco_final_$round
+    report_corners "extracted, after final round $round"
+}
 stage_log "routed repair stage took [expr {[clock seconds] - $stage_start}] s"

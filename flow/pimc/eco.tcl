@@ -53,5 +53,8 @@ set eco_layer_rc {
 # Repair passes on the global routes, until one changes nothing
 set eco_repair_passes 4
 
+# Rounds of repair and routing on the final extraction, while it shows a slew or capacitance violation
+set eco_final_rounds 2
+
 # Rounds of antenna repair and routing after the repaired nets are routed again, each in the next stage
 set eco_antenna_rounds 2
