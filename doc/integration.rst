@@ -443,12 +443,14 @@ already holds:
      - Spare gates
    * - \(a)
      - A gain-step flag on branch r cancels the update of branch r that its
-       own sample would commit. ``UPDATES0`` and ``UPDATES1`` count only
-       committed updates.
+       own sample would commit, and passes the turn to the other branch.
+       ``UPDATES0`` and ``UPDATES1`` count only updates that ran to their
+       end.
      - ``eco/a1a_gain_step.patch``
-     - 13 (a ``mux2i``, a ``nand2`` and an inverter at the residual flag's
-       register, and four and six inverters that repeat the two branches'
-       flags from the RX side)
+     - 19 in run r19 (a ``mux2i``, a ``nand2`` and an inverter at the
+       residual flag's register, four and six inverters that repeat the two
+       branches' flags from the RX side, and for the turn an inverter, two
+       repeaters, a ``nand2``, an inverter and a ``mux2i``)
    * - \(b)
      - Residuals saturate at -32,767 and +32,767, so 0x8000 never appears on
        ``res_i0`` to ``res_q1``.

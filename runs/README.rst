@@ -136,6 +136,23 @@ r18c    2026-12-26  A1 of a722b6e, (b)     ..        ..         ..              
 r18d    2026-12-26  antenna pass of        ..        ..         ..                0      ..
                     e7e61a8 on r17's A1,
                     no violation
+r19     2026-12-26  placement              +0.189    0          +0.125                    1,193,084 (50.9%)
+r19     2026-12-26  clock tree             -0.144    -0.14      +0.045                    1,273,792 (52.4%)
+r19     2026-12-26  global route           -0.266    -0.43      +0.050  0                 1,299,913 (52.9%)
+r19     2026-12-26  GDS of dfd98c9, make   +0.363    0          +0.041  0         1, 0    1,302,977 (53.0%)
+                    signoff, FAIL on one
+                    npc.2 marker and one
+                    slew (0.7509 ns)
+r19a1   2026-12-26  A1 on r19's final      +0.360    0          +0.042  0         1, 0    1,302,977 (53.0%)
+                    database, both
+                    changes, sign-off
+                    FAIL on the A0 npc.2
+                    marker and slew (3
+                    nets)
+r19f    2026-12-26  routed repair final    ..        ..         ..                ..     ..
+                    round on r19's route
+                    (8 threads): one
+                    driver sized up
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
@@ -241,9 +258,8 @@ placement estimates spread from -0.605 to +0.261 ns about their mean
 (r12: -0.564 to +0.289 ns), and hold after the tree fell to -0.549 ns
 (r12: -0.281 ns), so the change was not kept.
 
-``signoff.csv`` holds the figures of run r14, written by ``signoff run
---record`` in that make (generated; not edited by hand). Run r15 recorded
-again and left it unchanged.
+``signoff.csv`` holds the figures of run r19, written by ``signoff run
+--record`` in its ``make signoff`` (generated; not edited by hand).
 
 Run r11a (commit b36adf8, 12 threads) synthesized without state machine
 recoding (Yosys ``synth -nofsm``), to give the RTL comparison a partner for

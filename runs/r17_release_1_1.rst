@@ -22,7 +22,7 @@ A0
 Every A0 stage has the inputs of run r16 (release 1.0's stages and the
 landing stage), and the final DEF and netlist are byte-identical to r16's.
 The layout picture, rendered again from r17's GDS (``flow/lib/picture.py``,
-met2 to met4), is byte-identical to ``runs/pimc_route.png``, because the
+met2 to met4), was byte-identical to the ``runs/pimc_route.png`` of that time, because the
 landings add met1 alone.
 
 =================  ========  ======================================================

@@ -313,13 +313,14 @@ proc change_a {} {
     stage_log [format "change (a): site at (%.1f, %.1f) um, the input of %s" \
         [um [lindex $site 0]] [um [lindex $site 1]] [$cancelled getName]]
 
-    # Take the select at the site and the mask beside the select, ahead of the repeaters that might use the
-    # spares there. The size-1 mux2i drives the mask and the turn's inverter, and in run r19, with the mask
+    # Take the select at the site, and the mask and the turn's inverter beside the select, ahead of the
+    # repeaters that might use the spares there. The size-1 mux2i drives the mask and the turn's inverter, and in run r19, with the mask
     # taken at the site, 100 um from the select, that net reached 0.897 ns at ss.
     set select [take_spare a sky130_fd_sc_hd__mux2i_1 $site $site]
     set select_point [inst_center $select]
     set mask [take_spare a sky130_fd_sc_hd__nand2_1 $select_point $site]
     set invert [take_spare a sky130_fd_sc_hd__inv_1 [inst_center $mask] $site]
+    set step_invert [take_spare a sky130_fd_sc_hd__inv_1 $select_point $site]
 
     # Select the running branch's gain-step flag, inverted
     set no_step [new_net a no_gain_step]
@@ -351,8 +352,7 @@ proc change_a {} {
     stage_log [format "change (a): turn at (%.1f, %.1f) um, the input of %s" \
         [um [lindex $turn_site 0]] [um [lindex $turn_site 1]] [$turn getName]]
 
-    # Restore the selected flag's polarity at the mask, and repeat it to the turn's register
-    set step_invert [take_spare a sky130_fd_sc_hd__inv_1 $select_point $site]
+    # Restore the selected flag's polarity beside the select, and repeat it to the turn's register
     set step [new_net a update_step]
     connect_pin $step_invert A $no_step
     connect_pin $step_invert Y $step

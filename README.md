@@ -10,118 +10,61 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of runs r14 and r15 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
+![Routed block of run r19 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
 
-Revision A0 is signed off. Release 1.0 is commit f8cb27a, and one `make
-signoff` from a clean checkout of it (run r15, `runs/r15_release.rst`)
-built every stage to GDS and gave SIGNOFF PASS for `pimc` in both modes at
-every corner. The project's own checks passed on its final database, and
-`signoff run --release` gave SIGNOFF PASS with 30 checks, the comparison
-with `runs/signoff.csv` among them. The run repeated r14 (commit ea810ae) exactly, so the
-figures below hold for both. The RTL is frozen at commit 33b9d40, with one
-change since (de4cb2c), and the die is 2,788.28 x 1,992.00 um
-(5,554,253.76 um2).
-
-Respin A1 is not signed off. In release 1.0 its sign-off ended open on
-the frozen check's count of li1 changes, because every spare output was open
-in A0 and A1 had to drop a new mcon on each spare it used. Release 1.1,
-which is not yet made, moves those mcons into A0, so that A1 changes met1
-to met4 and the vias between them alone. One `make signoff` from a clean
-checkout of 35642bd (run r17, `runs/r17_release_1_1.rst`) gave SIGNOFF
-PASS for A0 with every figure of release 1.0. Its A1 changed no li1 shape
-and no mcon, but A1's sign-off failed on one antenna ratio
-(`u_mac.res_i0[10]`, 462.51 against 400 on met3), and two of the project's
-A1 checks failed on faults of the flow, so the make ended with status 2.
-Trials since (`runs/r18_a1_routing.rst`) routed A1 keeping A0's wiring of
-every net that only gains pins: every antenna ratio then passed, but the
-slew limit failed on two register outputs (trial r18b). The routing step
-now routes every changed net whole, as r17 did, and then routes again,
-keeping A0's wiring, only the nets whose whole route breaks an antenna
-ratio; on r17's A1 that pass left no violation (trial r18d). It has not
-yet run in a whole build, and release 1.1 is not made (`signoff/pending`).
+The head of the repository is not signed off. Release 1.0 (commit
+f8cb27a, run r15) signed off A0; its A1 ended open on the frozen check.
+Since then four faults have been mended (commit bbec184): after an AXI
+reset the core paired with the S of the last `DELAY` write, in A1 a run
+of gain-step flags on one branch stopped the other branch's updates, the
+keep-out's met1 to met3 obstructions left out its 10 um halo, and the CI
+endpoint check missed a single unconstrained endpoint or unclocked
+register. Each has a test or bad case that failed before its mend. Run
+r19 (`runs/r19_mended_layout.rst`) laid out A0 and A1 again from the
+mended RTL and flow in the working checkout. A0 passed 27 of its
+sign-off checks with better margins than release 1.0, but failed two
+by small amounts: one npc.2 marker between two abutting cells, and one
+net at 0.7509 ns against the 0.75 ns slew limit at ss. A1
+was rebuilt on that database by its ECO stage. Its sign-off passed 28
+checks, among them equivalence with the patched RTL, the A1 bench with
+the new rate trials, every antenna ratio and the frozen check with li1
+and mcon unchanged. It failed the same npc.2 marker and the same slew
+net, which A1 inherits from A0, and two slew misses of its own: the
+size-1 `mux2i` of change (a) drove its flag net at 0.897 ns, and the
+residual register `u_mac.res_q0[13]`, whose net gains a `nor4` input of
+change (b), reached 0.787 ns at ss.
+The slew miss has a mend in the routed repair stage that has not yet
+run through sign-off, the npc.2 miss has none yet, and no release has
+been made from the mended design (`signoff/pending`).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.297 ns (func); shift +13.358 ns | r15 sign-off, f8cb27a |
-| hold at every corner | slack >= 0 | +0.009 ns at ff, +0.0375 ns at tt, +0.148 ns at ss, in func and shift | r15 sign-off, f8cb27a |
-| RX sample to residual | <= 10 cycles | 8 cycles | r15 sign-off (bench, all runs), f8cb27a |
-| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r15 sign-off (bench, `workload`), f8cb27a |
-| measurement updates per branch | >= 300,000 /s | 345,988 /s | r15 sign-off (bench, `workload`), f8cb27a |
-| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,408 without buffers and ties | r15 sign-off, f8cb27a |
-| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r15, f8cb27a |
-| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r15, f8cb27a |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.42% of the final cell area (454 groups, 30,801 um2), farthest row point 90.1 um; A1 uses 13 for change (a) and 28 for change (b), at most 30 each | r15, f8cb27a (`check_floorplan.tcl` on the final database, and `make a1-spares`) |
-| static IR drop per rail | <= 3% | 0.45% (8.08 mV), static, at the workload's power, fed at both ends of every met5 strap | r15 sign-off, f8cb27a |
-| clock insertion at ss | about 4 ns (plan) | `clk` mean 7.057 ns (6.511 to 7.833 ns), `axi_clk` 7.135 ns; 3.939 ns at tt, 2.629 ns at ff | r15, f8cb27a, `make clock-report` on sign-off's extraction |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r15 sign-off, f8cb27a |
-| scan shift through every chain | all 16 chains shift their own length | PASS: 12,724 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (102 s) | r15, f8cb27a, `make scan-shift` in `make signoff` |
-| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (26 s) | r15, f8cb27a, `make four-state` in `make signoff` |
-| A1: setup at ss, hold at ff | slack >= 0 | +0.297 ns, +0.009 ns | r17 A1 sign-off, 35642bd |
-| A1: residual output path with change (b) | setup slack > 0 | +3.259 ns at ss (`u_mac.res_q0[8]` to `res_q0[0]`) | r17 A1 sign-off, 35642bd |
-| A1: layers changed | mcon, met1 to met4 and their vias only | PASS: differences only on met1 to met4, via, via2 and via3, none on li1 or mcon; the bad case in `tests/cases/` fails | r17, 35642bd, `make a1-layers` |
-| A1: antenna ratios | every net within the kit's rules | FAIL: `u_mac.res_i0[10]` 462.51 against 400 on met3; PASS in trial r18b (branches only), and the antenna pass left that net with no violation in trial r18d (flow check) | r17 A1 sign-off, 35642bd; r18b A1 sign-off, a722b6e; r18d, e7e61a8 |
-| A1: slew at ss | at most 0.75 ns | PASS in r17; FAIL in trial r18b (branches only): 0.954 ns at `output383/A` on `u_mac.res_i0[7]`, 0.803 ns on `u_mac.res_q0[5]` | r17 and r18b A1 sign-offs |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.363 ns (func) | r19 sign-off, dfd98c9 |
+| hold at every corner | slack >= 0 | +0.041 ns at ff, +0.095 ns at tt, +0.234 ns at ss, in func and shift | r19 sign-off, dfd98c9 |
+| RX sample to residual | <= 10 cycles | 8 cycles | r19 sign-off (bench, all runs), dfd98c9 |
+| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r19 sign-off (bench, `workload`), dfd98c9 |
+| measurement updates per branch | >= 300,000 /s | 345,988 /s; 314,950 /s with every sample of the other branch flagged | r19 sign-off (bench, `workload` and `gainstep`), dfd98c9 |
+| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,588 without buffers and ties | r19 sign-off, dfd98c9 |
+| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r19, dfd98c9 |
+| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r19, dfd98c9 |
+| keep-out | no cells and no met1 to met3 routing within the 10 um halo | obstructions and the floorplan check over 170 x 170 um; no cell, wire or via inside | r19, dfd98c9 (`check_floorplan.tcl` on the final database) |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.45% of the final cell area (459 groups, 31,130 um2), farthest row point 89.9 um; 2,831 of 3,044 spare gate outputs landed on an mcon and a met1 pad, 213 marked and never offered; A1 uses 19 for change (a) and 28 for change (b), at most 30 each | r19, dfd98c9 (`check_floorplan.tcl` on the final database, and `make a1-spares`) |
+| static IR drop per rail | <= 3% | 0.45% (8.04 mV), static, at the workload's power, fed at both ends of every met5 strap | r19 sign-off, dfd98c9 |
+| slew at ss | at most 0.75 ns | FAIL: 0.7509 ns on one net (`_200401_` to `_200402_/B`) | r19 sign-off, dfd98c9 |
+| DRC | no marker | FAIL: one npc.2 marker (0.16 um notch between the NPC of two abutting cells) | r19 sign-off, dfd98c9 |
+| clock insertion at ss | about 4 ns (plan) | `clk` mean 6.745 ns (6.078 to 7.298 ns), `axi_clk` 6.971 ns; 3.767 ns at tt | r19, dfd98c9, `make clock-report` on sign-off's extraction |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r19 sign-off, dfd98c9 |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,733 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (218 s) | r19, dfd98c9, `make scan-shift` in `make signoff` |
+| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (36 s) | r19, dfd98c9, `make four-state` in `make signoff` |
+| A1: setup at ss, hold at ff | slack >= 0 | +0.360 ns, +0.042 ns | r19 A1 sign-off, dfd98c9 |
+| A1: residual output path with change (b) | setup slack > 0 | +3.368 ns at ss (`u_mac.res_q1[5]` to `res_q1[0]`) | r19 A1 sign-off, dfd98c9 |
+| A1: layers changed | mcon, met1 to met4 and their vias only | frozen check PASS with li1, mcon, via4 and met5 unchanged; the layer comparison did not run in r19 | r19, dfd98c9, `make a1-layers` |
+| A1: antenna ratios | every net within the kit's rules | PASS, 0 nets over; the antenna pass found nothing to route again | r19 A1 sign-off, dfd98c9 |
 
-Run r17 (commit 35642bd) repeated every A0 figure of r15 on the database
-with the spare landings. Figures for the bench come from the bench runs of
-r15's sign-off on the committed RTL. Flow figures come from the runs in
-[runs/README.rst](runs/README.rst).
-
-## Release 1.1, in progress
-
-Release 1.1 is to sign off both revisions. What has landed for it:
-
-* A landing stage (`flow/lib/landing.py`, between the antenna and
-  finishing stages) gives every open spare gate output an mcon inside its
-  li1 pin and a met1 pad, so that a respin can connect a spare at met1 and
-  above. It lands 2,797 of the 3,011 outputs. The other 214 lie under A0
-  wires, are marked in the database and are never offered to an ECO.
-  Every stage before it repeats release 1.0 (`runs/r16_spare_landings.rst`).
-* A1's ECO stage connects each spare at its landing and each moved pin at
-  its A0 mcon, lets the router reach them only through their met1 pads and
-  fails if the routed wiring holds an mcon of its own. The frozen table of
-  `signoff/pimc_a1.toml` keeps li1 and mcon, and the layer comparison
-  allows met1 to met4 and via to via3 only.
-* The testbench's `resets` run is corrected in `tb/` for both revisions.
-* `make signoff` runs A1's sign-off after A0's and records the memory peak
-  and wall time of each.
-
-Run r17 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-of 35642bd. It took 4 h 58 min and peaked at 40.4 GB in use on the 47 GB
-machine, while A0's sign-off ran beside A1's ECO stage. The sign-offs
-peaked at 30.7 GB (A0, 43 min) and 32.7 GB (A1, 51 min) of summed process
-memory.
-
-| item | A0 | A1 |
-|---|---|---|
-| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 29 checks pass, antenna fails on one net |
-| frozen check | | 11 of 11 items pass, li1 and mcon unchanged (release 1.0: 116 li1 changes) |
-| routing | | clean in three rounds (8, 1 and 0 markers) |
-| floorplan check | PASS | FAIL, marks lost in the DEF (fixed since, not rebuilt) |
-| scan shift, four-state | PASS, PASS | PASS, PASS |
-| clock report | PASS | not run, wrong views folder (fixed since; PASS by hand) |
-| spare count, layer comparison | | PASS (13 and 28 gates), PASS |
-| release run | SIGNOFF PASS, 30 checks, the record among them | not run |
-
-After r17, the routing step kept A0's wiring of every net that only gains
-pins and routed only the new branches. In whole builds
-(`runs/r18_a1_routing.rst`) that first left a net unrouted, because a net
-that both gains and loses a pin kept its mcon on the pin that left
-(trial r18a; such nets are now routed whole). With that mended, A1 routed
-in three rounds (8, 1, 0 markers) and its sign-off passed every antenna
-ratio, the frozen check (11 of 11) and 27 other checks, but failed the
-slew limit at ss on `u_mac.res_i0[7]` (0.954 ns) and `u_mac.res_q0[5]`
-(0.803 ns): their branches ran 177 and 123 um, and the routed nets held
-6% more wire than r17's (trial r18b). The routing step therefore now
-routes every changed net whole first, as r17 did, and an antenna pass
-then gives each net that the finishing step's antenna check names its A0
-wiring back and routes only its branches (commit e7e61a8). On r17's A1
-the pass routed `u_mac.res_i0[10]` at 201.7 um with no antenna violation
-(trial r18d). No whole build of e7e61a8 has run. The (b)-alone build
-of a722b6e routes (2 and 0 markers) and passes its spare count, layer
-comparison, equivalence and the frozen check (trial r18c).
+Bench figures come from the bench runs of r19's sign-off on the committed
+RTL. Flow figures come from the runs in [runs/README.rst](runs/README.rst).
 
 ## Release 1.0
 
@@ -160,127 +103,96 @@ rebuilds them from the committed files.
 Closed:
 
 * The RTL of every unit at full size, with `NUM_WEIGHTS` = 8, frozen at
-  commit 33b9d40 (see the specification's RTL freeze section), with one
-  change since for the comparison with the netlist (commit de4cb2c). The
-  size check passes against the corrected plan of 145,000 cells.
-* The reference model (`make model`), bit-exact with the RTL on seven
+  commit 33b9d40 (see the specification's RTL freeze section), with two
+  changes since: the comparison with the netlist (commit de4cb2c), and
+  commit bbec184, which aligns the window again when the AXI reset changes
+  `DELAY` and keeps the engine's residual match as a net for change (a).
+  The size check passes against the corrected plan of 145,000 cells.
+* The reference model (`make model`), bit-exact with the RTL on eight
   replayed cases, with the A1 behaviour as an option.
-* The testbench: 12 runs pass, among them `delay_taps`, which lands an
-  impulse on tap 0 for every D from 5 to 500 at sample spacings of 5 and
-  6 cycles, as `doc/interface.rst` now states without a second reading.
-  The mutant check passes and coverage is above 99%.
-* A0 sign-off: one `make signoff` from a clean checkout (run r15, commit
-  f8cb27a, which repeated r14 of commit ea810ae exactly) builds every stage
-  to GDS with the routed repair and antenna stages in the chain, and its
-  sign-off gives SIGNOFF PASS with 29 checks passing, the lock among them:
-  setup and hold at every corner in both modes, slew, capacitance, port
-  skew, clock pin slew, antennas, the RTL comparison, equivalence, the
-  bench, gate-level simulation, coverage, mutants, DRC, LVS, power
-  (182.6 mW) and the IR drop (0.45%). The floorplan check, the scan shift,
-  the four-state run and the clock report pass on its final database, and
-  each of their bad twins fails. `signoff/pending` holds no A0 row.
-* The clock report (`make clock-report`) measures insertion, skew and clock
-  pin slew of both trees at each corner, and its bad twin fails.
-* The testbench's `resets` run reads `UPDATES0` before each AXI reset and
-  again NE+N+30 cycles after its release, the longest that an update which
-  committed before the reset can take to be counted, and allows one more
-  update. The correction, which release 1.0 applied to A1 alone as a
-  patch, is in `tb/` for both revisions, and a copy of the RTL that counts
-  each branch-0 update twice fails the run.
-* The routed repair stage names its congestion report at the start of each
-  incremental route. Given at the end, the name dangled, and the next start
-  wrote the report to a file named with a control character in the
-  checkout.
-* Spare output landings (`make landing`, `runs/r16_spare_landings.rst`):
-  2,797 of the 3,011 spare gate outputs carry an mcon and a met1 pad in A0,
-  2,308 of them with room for a via to met2. The 214 others lie under A0
-  wires, are marked in the database and are never offered to an ECO. On
-  r15's antenna database, A0 with the landings gives SIGNOFF PASS with 30
-  checks and every figure of r15, and the floorplan check, the scan shift,
-  the four-state run and the clock report pass on it.
+* The testbench: 12 runs pass. The `resets` run replays the `axi_reset`
+  case (AXI resets that move D, S or both, with the canceller on and off),
+  and the `gainstep` run ends with two rate trials, each flagging every
+  sample of one branch. The mutant check passes and coverage is above 99%.
+* The project's own checks and their bad cases: the floorplan check (with
+  the keep-out and its halo, `tests/cases/floorplan_halo_bad`), the CI
+  endpoint item (`tests/cases/ci_check_bad`), the scan shift, the
+  four-state run, the clock report, and A1's spare count and layer
+  comparison. Each bad case fails.
+* A1's ECO builds change (a) with the turn passing at a flagged
+  cancellation (19 spare gates in run r19, 28 for change (b)). In r19 it
+  routed in two rounds (6 and 0 markers), and A1's sign-off passed
+  equivalence with the patched RTL (6 of 6), the A1 bench, every antenna
+  ratio and the frozen check (11 of 11, li1 and mcon unchanged).
 * `make signoff` runs A1's sign-off only after A0's has ended, and
   `scripts/memory_peak.sh` writes the peak memory and wall time of each
-  sign-off and of the whole run to `build/signoff/memory.log`. In run r17
-  the whole make peaked at 40.4 GB in use on the 47 GB machine and took
-  4 h 58 min, and no process was killed.
+  sign-off and of the whole run to `build/signoff/memory.log`.
 * Integration notes for the chip team in `doc/integration.rst`.
-* The hand-off views of A0 (`make handoff`), built from r14's signed-off
-  database and read back in new sessions (`doc/integration.rst`), and built
-  again from r15's identical database: GDS, LEF
-  with the monitor and its halo open on met1 to met3, netlists without and with
-  supply pins, SPEF and Liberty at each corner, each corner's Liberty in a
-  session of its own, and a standalone SDC for each mode.
 
 Open:
 
-* Clock insertion delay. The trees reach the registers at a mean of
-  7.057 ns (`clk`) and 7.135 ns (`axi_clk`) at ss (r13 and r14, `make
-  clock-report` on sign-off's extraction), against the plan's 4 ns or
-  less. No limit holds it, so it does not stop the sign-off. Seven
-  structures judged at the clock tree stage
+* A0 at the head is not signed off. In run r19 its sign-off failed two
+  checks and passed 27. One npc.2 marker (0.16 um against 0.27 um) lies
+  between an `o21ai_0` and an `and2_0` that abut: the `and2_0`'s NPC steps
+  in 0.16 um from its left edge, and no stage of the flow keeps such pairs
+  apart. One net is at 0.7509 ns against the 0.75 ns slew limit at ss,
+  left by the route of the routed repair stage's changed nets. The stage
+  now sizes up the drivers that its last extraction still shows over a
+  slew or capacitance limit and routes their nets again; on r19's route
+  that took `_200401_` from `o21ai_0` to `o21ai_1` (trial r19f), but it
+  has not run through sign-off.
+* A1 is not signed off. Besides the two misses that it inherits from A0,
+  r19's A1 failed the slew limit at ss on two nets of its own: the flag
+  net of change (a)'s `mux2i` (0.897 ns), which drove the mask taken
+  100 um away at the `res_cancelled` register, and the output of the
+  residual register `u_mac.res_q0[13]` (0.787 ns), which gains a `nor4`
+  input of change (b) and is routed again whole. The ECO stage now takes
+  the mask beside the select, but on r19's database the turn's inverter
+  then lies 102 um from it, so that net is not yet mended, and the
+  `res_q0[13]` net has no mend yet. The spare count and the layer
+  comparison did not run on r19's A1: the ECO script was changed while
+  the make ran, so their recipe began to rebuild A1, and that version of
+  the script stopped when it found no idle inverter for the turn (mended
+  since by taking that inverter ahead of the repeaters).
+* No release has been made from the mended design: one `make signoff`
+  from a clean checkout, the release runs of both revisions, and the
+  hand-off views built from them are still to come. Release 1.0's views
+  (built from r14's and r15's databases) describe the old layout.
+* Clock insertion delay. The trees reach the registers at a mean of about
+  7 ns at ss (`make clock-report` on sign-off's extraction), against the
+  plan's 4 ns or less. No limit holds it, so it does not stop the
+  sign-off. Seven structures judged at the clock tree stage
   (`runs/r13_clock_tree_trials.rst`) did not lower it. One clock gate,
   `u_kalman.u_pipe_gate`, drives 2,963 registers spread over most of the
   die, and the tree builder's own delay buffers hold small gates back to
-  about 7 ns before the balancing step. Summed from sign-off's power per
-  instance on r13's workload run, clock buffers take 35.4 mW of the
-  140.6 mW of the standard cells (182.55 mW in all with the SRAM
-  estimates).
-* Thin margins in r14 and r15: hold at ff has +0.009 ns, and the port skew of
-  `clk` at ss is 0.498 ns against 0.5 ns. The routed repair stage repairs
-  hold with a 0.05 ns margin on the extraction, but the new and
-  reconnected nets, timed again on their global routes, took 0.054 ns of
-  it before the detailed route.
+  about 7 ns before the balancing step.
 * The routed repair stage keeps a layer RC table of its own for all three
   corners, beside `flow/pimc/layer_rc.tcl`, which the generator writes for
   ss and ff only. Both are fits to r12's extraction and differ by up to 5%.
-* Respin A1 is not signed off. In release 1.0 (runs r14a1c and r15) its
-  sign-off passed every check but the frozen check's li1 count (116 new
-  mcons), because A0 left every spare output open. At A0's landings, in
-  run r17, A1 changes no li1 shape and no mcon and passes 29 checks, but
-  `u_mac.res_i0[10]`, which gains a pin of change (b), was routed again
-  whole between pads where the router sees no gate, and breaks the met3
-  antenna ratio (462.51 against 400). Routing only the branches of every
-  net that keeps A0 wiring (trial r18b) met every antenna ratio but broke
-  the slew limit at ss on two register outputs (0.954 and 0.803 ns against
-  0.75). The committed routing step (e7e61a8) routes every net whole and
-  then routes only the branches of the nets whose whole route breaks an
-  antenna ratio. That pass cleared `u_mac.res_i0[10]` on r17's A1 (trial
-  r18d), but no whole `make a1` of e7e61a8, no A1 sign-off on it and no
-  release run have been made. `signoff/pending` lists the miss.
-* The A1 floorplan check (with the marks that the finishing step copies
-  from A0), scan shift, four-state run, clock report and spare count pass
-  on r18b's A1 database, so the faults of r17's A1 checks are mended.
-* The (b)-alone build of a722b6e (trial r18c) routed in two rounds and
-  passed the spare count, the layer comparison, equivalence and the frozen
-  check. Its full sign-off has not run.
-* If a net ever needs the antenna pass with a new pin far from its A0
-  wiring, its branch can break the slew limit as in r18b: the detailed
-  router reaches the wiring only at some access points, and
-  `u_mac.res_q0[5]`'s branch ran 130 um where the wiring passes 83 um
-  from the new pin.
-* The hand-off views of A1 (`make handoff-a1`) are built from run r14a1c's
-  database and read back in OpenSTA at +0.298 ns setup at ss and +0.010 ns
-  hold at ff. Run r15 built them again from its identical database, and
-  every view but the SPEF files' date line is byte-identical. Neither
-  revision's views have been built from r17.
-* At the release bars (`signoff run --release`, run r15), A0 gives SIGNOFF
-  PASS with 30 checks and A1 gives SIGNOFF FAIL on the frozen check's li1
-  count alone, with its other 30 checks passing. On r17's landed A0 the
-  release run gives SIGNOFF PASS with 30 checks. No A1 release run of
-  1.1 has been made.
+* The A1 routing step routes a net that only gains pins whole, and routes
+  only its branches in the antenna pass. A branch far from its A0 wiring
+  can break the slew limit, as in trial r18b, where the detailed router
+  reached the wiring only at some access points. A violation left after
+  the antenna pass does not stop the stage, and the routing step can free
+  a clock leaf net, because the tree's leaf nets carry no clock type.
 * Mutants: the draw on the present RTL leaves two survivors that no short
   run reaches. A row of the squarer's carry-save tree stuck at 1 changes the
   square only when the column product's real part reaches 2^23 codes, and
   the largest found over the cases, extreme settings and a bound with every
   basis component at full scale is 7.64e6, under 8.39e6. Bit 6 of the
   basis rotation's -32768 bound acts only on a term below -32768, and the
-  terms stay within +/-16384 for every TX input.
+  terms stay within +/-16384 for every TX input. No mutant of the draw
+  falls on the window's new `DELAY` change lines or on A1's turn line.
 * The window's tap landing position for slot 0 (`land_position` in
   `rtl/pimc_window.sv`) survived as a mutant in an earlier draw. A
   standalone comparison over 10 million cycles of random legal traffic
   found it different only in taps loaded during the 12-cycle `DELAY` block,
   which feed only uncancelled samples, so it looks unobservable at the
   ports.
+* The `axi_reset` case cannot tell a pairing set at every AXI reset from
+  one set only when `DELAY` changes, because the first samples after a
+  rise read zero taps. The model follows the RTL there, but no test
+  separates the two.
 * No run reaches the reciprocal square root's zero code: with P0 = 0 every
   axis is capped, and otherwise alpha stays at 16 or more, so
   `STATUS.rsqrt_zero` is never set in the bench.
@@ -300,8 +212,10 @@ The test command, which CI runs, is
 
 It runs the testbench, the mutant check and coverage through `signoff`, the
 flow through global placement with spares and scan chains, the early
-sign-off on that database and the floorplan check (which must also fail on
-the bad floorplan in `tests/cases/floorplan_bad`).
+sign-off on that database and the floorplan check. The endpoint item of
+the placement checks must fail on the two cases in
+`tests/cases/ci_check_bad`, and the floorplan check on the bad floorplans
+in `tests/cases/floorplan_bad` and `tests/cases/floorplan_halo_bad`.
 
 Other targets:
 
