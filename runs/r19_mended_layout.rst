@@ -164,7 +164,9 @@ not mended. The ``res_q0[13]`` net has no mend yet.
 
 On r19's A1 database the make's floorplan check passed, the scan shift
 passed (12,733 flops in 16 chains, 167 s) and the four-state run passed
-(29 s); the clock report was still running when this record was written.
+(29 s), and the clock report passed at all three corners. The make
+ended with status 2, for the failed sign-offs and A1's spare count and
+layer comparison.
 A0's own checks passed on its final database: the floorplan check (among
 its items ``keep-out wires: 168264 routed signal nets and 266548 supply
 shapes checked, 0 on met1 to met3 over the monitor and its halo``), the
