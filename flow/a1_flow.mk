@@ -81,7 +81,7 @@ $(A1_BUILD)/6_final.odb $(A1_BUILD)/6_final.def $(A1_BUILD)/6_final.v &: $(A1_BU
 	$(call a1_finish,a1_antenna_finish); \
 	fi
 
-$(A1_BUILD)/6_final.gds: $(A1_BUILD)/6_final.def flow/lib/gds.py $(GDS_LEFS)
+$(A1_BUILD)/6_final.gds: $(A1_BUILD)/6_final.def flow/lib/gds.py flow/lib/npc_merge.py $(GDS_LEFS) | $(NPC_MERGE_CASES)
 	set -o pipefail; $(PYTHON_EXE) flow/lib/gds.py $(FLOW_BLOCK) $< $@ "$(GDS_LEFS)" "$(GDS_INPUTS)" \
 		$(A1_LYT) 2>&1 | tee $(A1_BUILD)/logs/a1_gds.log
 

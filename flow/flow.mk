@@ -105,6 +105,21 @@ $(FLOW_BUILD)/5_5_landing.odb: $(FLOW_BUILD)/stamps/5_5_landing.inputs
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/stamps/6_final.inputs
 	$(call run_stage,flow/lib/finish.tcl,6_final)
 
+# The stream's NPC merge on its cases: a gap that it must join, and a gap beside a licon that it must refuse
+NPC_MERGE_CASES := $(FLOW_BUILD)/npc_merge/cases.ok
+$(NPC_MERGE_CASES): flow/lib/npc_merge.py tests/cases/npc_merge/make_cases.py tests/cases/npc_merge/expected_failures.txt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) tests/cases/npc_merge/make_cases.py $(@D)
+	set -o pipefail; $(PYTHON_EXE) flow/lib/npc_merge.py $(@D)/gap.gds TOP | tee $(@D)/gap.log
+	grep -qF "npc: 1 patches, 0 gaps left, 0 licon conflicts" $(@D)/gap.log
+	@if $(PYTHON_EXE) flow/lib/npc_merge.py $(@D)/licon.gds TOP > $(@D)/licon.log; then \
+		echo "flow: the NPC merge took a patch beside a licon"; exit 1; fi
+	@missing=0; while read -r item; do \
+		grep -qF "$$item" $(@D)/licon.log || { echo "flow: licon case not caught: $$item"; missing=1; }; \
+		done < tests/cases/npc_merge/expected_failures.txt; exit $$missing
+	@echo "flow: the NPC merge joins the gap and refuses the patch beside a licon"
+	@touch $@
+
 # Stream the layout with the kit's cell and SRAM layouts
 # The SRAM views are named, not found by wildcard: in a clean checkout they do not exist yet when make
 # reads this file, and the stream then placed each SRAM as a dummy macro at the wrong origin (run r11).
@@ -112,7 +127,7 @@ GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME
 	$(foreach macro,$(SRAM_MACROS),$(FLOW_VIEWS)/$(macro).lef)
 GDS_INPUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/lib/gds.py $(GDS_LEFS)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/lib/gds.py flow/lib/npc_merge.py $(GDS_LEFS) | $(NPC_MERGE_CASES)
 	set -o pipefail; $(PYTHON_EXE) flow/lib/gds.py $(FLOW_BLOCK) $< $@ "$(GDS_LEFS)" "$(GDS_INPUTS)" \
 		$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 

@@ -5,6 +5,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from npc_merge import merge_npc  # noqa: E402
+
 design, def_file, gds_file = sys.argv[1:4]
 lef_files = sys.argv[4].split()
 gds_inputs = sys.argv[5].split()
@@ -42,6 +45,9 @@ for path in gds_inputs:
     print(f"gds: merging {path}")
     layout.read(path)
 
+# Merge NPC gaps under npc.2's minimum space between abutting cells
+npc_errors = merge_npc(layout, layout.cell(top_index), log=lambda line: print("gds: " + line))
+
 # Keep the top cell and what it uses
 output = db.Layout()
 output.dbu = layout.dbu
@@ -55,6 +61,12 @@ for cell in output.each_cell():
     elif cell.name != design and cell.parent_cells() == 0:
         print(f"gds: ERROR cell {cell.name} is not used")
         errors += 1
+errors += npc_errors
+if errors:
+    # No stream is left behind, so that make does not take a failed one as up to date
+    if os.path.exists(gds_file):
+        os.remove(gds_file)
+    print(f"gds: ERROR {errors} errors, no stream written")
+    sys.exit(1)
 output.write(gds_file)
-print(f"gds: wrote {gds_file} with {errors} errors")
-sys.exit(1 if errors else 0)
+print(f"gds: wrote {gds_file} with 0 errors")
