@@ -634,6 +634,17 @@ capacitance limit is sized up to the next drive strength of its function,
 and its nets are routed again, in up to two rounds, because the resizer
 needs global routes that the nets left alone no longer have.
 
+The stream (``flow/lib/gds.py``) merges the gaps that abutting cells leave
+between their NPC shapes under the 0.27 um of rule npc.2, as the rule asks
+(``flow/lib/npc_merge.py``). In run r19 an ``o21ai_0`` beside an
+``and2_0``, whose NPC steps 0.16 um in from its left edge, left one such
+notch. Each gap becomes an NPC rectangle in the top cell. The stream fails
+if a gap is left after three passes, or if a rectangle comes within
+0.09 um of a licon on diffusion or tap (rule licon.4), and before it runs,
+the merge must join a gap and refuse one beside a licon
+(``tests/cases/npc_merge``). The SRAMs' layouts stay as the kit gives them.
+A1 moves no cell, so its stream adds the same rectangles.
+
 RTL freeze
 ----------
 
@@ -783,13 +794,20 @@ chains the one whose longest hop is shortest. The spare groups stand about
 150 um gives hops of about 100 um and twice the nets to route, which left
 the routing step with markers (run r14a1b). The path has a full cycle,
 whereas the A0 commit gate, where the flag could also be applied, leaves too little of the cycle for the flag to cross the die.
-The select (a ``mux2i``) is taken nearest the ``res_cancelled`` register,
-and the mask's ``nand2`` and inverter nearest the select, because the
-size-1 ``mux2i`` drives both the mask and the turn's inverter.
+The select (a ``mux2i``), the mask's ``nand2`` and two inverting gates are
+taken together: of the idle ``mux2i`` within reach of the ``res_cancelled``
+register, the select is the one with an idle ``nand2`` and two inverting
+gates closest to it. An inverting gate is an inverter, or a ``nand2``,
+``o21ai``, ``nor2`` or ``a21oi`` with its inputs on one net, each weighed
+by its drive (1.5 times its distance for the first two, 2 times for the
+others). The size-1 ``mux2i`` drives the mask and the turn's inverting
+gate, which is taken nearest it, and the mask drives the other, which feeds
+the register. In run r19 the mask stood 100 um from the select and that
+net reached 0.897 ns at ss.
 The turn's register (``u_kalman.turn``) takes the same selected flag. At
 the match, two cycles after the ``diff_gain`` registers load, they still
 hold the residual's own sample, because the next sample loads them five or
-more cycles after. An inverter beside the select restores the flag's polarity and
+more cycles after. The inverting gate beside the select restores the flag's polarity and
 repeats it, through an even number of spare inverters, to a ``nand2`` beside
 the turn's register, which joins it with the residual match
 (``u_kalman.match``, a net that A0 keeps for this change). A ``mux2i``, with
@@ -800,7 +818,15 @@ Change (b) uses seven gates per output beside the residual registers. Each
 group of four nor4 near an output's registers is scored by the wire that it
 adds to the bit nets, each weighed by the inverse of its register's drive
 strength, with every bit placed on the nearest nor4 that still has a free
-input. The best group with an idle and4 within 30 um of all four is taken.
+input. A bit's net then carries A0's wire, counted as the span of its pins,
+and the new branch, counted as the distance to its nearest pin; weighed by
+its register's drive, that total should stay within 200 um, because in run
+r19 ``res_q0[13]``, at about 226 um, read 0.787 ns at ss, and nets at 218 um
+and less passed. A pair over it costs ten times its excess, and a group a
+hundred times its largest excess. The best group with an idle and4 within
+30 um of all four is taken. A bit still over 200 um then reaches its nor4
+through two spare inverters, the first beside its register, farthest bit
+first, while the change stays within 30 gates.
 Change (b) takes its spares before change (a), so that a build of (b) alone
 uses the same gates.
 

@@ -166,6 +166,90 @@ proc take_spare {change master point site} {
     return $best
 }
 
+# Inverting gates, with their inputs on one net, and how much farther than an inverter each counts for its
+# weaker drive: a nand2 or o21ai has two transistors in series on the pull-down, a nor2 or a21oi on the
+# pull-up. A size-1 mux2i drives little wire within the slew limit at ss: in run r19, with the mask
+# 100 um from the select, its net reached 0.897 ns.
+set a1_inverting_gates {sky130_fd_sc_hd__inv_1 1.0 sky130_fd_sc_hd__nand2_1 1.5 sky130_fd_sc_hd__o21ai_1 1.5
+    sky130_fd_sc_hd__nor2_1 2.0 sky130_fd_sc_hd__a21oi_1 2.0}
+
+# The idle inverting gate nearest a point by weighed distance, other than those listed, and its weighed
+# distance
+proc nearest_inverting {point site {excluded {}}} {
+    global idle_spares a1_spare_reach a1_inverting_gates
+    set best ""
+    set best_distance Inf
+    foreach {master factor} $a1_inverting_gates {
+        foreach inst [dict get $idle_spares $master] {
+            set weighed [expr {$factor * [distance $inst $point]}]
+            if {$weighed < $best_distance && $inst ni $excluded
+                    && [um [distance $inst $site]] <= $a1_spare_reach} {
+                set best $inst
+                set best_distance $weighed
+            }
+        }
+    }
+    return [list $best $best_distance]
+}
+
+proc take_inverting {change point site} {
+    set best [lindex [nearest_inverting $point $site] 0]
+    if {$best eq ""} {
+        error "change ($change): no idle inverting gate within reach of the site"
+    }
+    return [take_inst $change $best $point $site]
+}
+
+# Take a spare already chosen
+proc take_inst {change inst point site} {
+    claim_spare $change $inst
+    stage_log [format "change (%s): %-14s %-26s %6.1f um from its logic, %6.1f um from the site" \
+        $change [$inst getName] [[$inst getMaster] getName] [um [distance $inst $point]] [um [distance $inst $site]]]
+    return $inst
+}
+
+# Tie every signal input of an inverting gate to one net, and drive another from its output
+proc connect_inverting {inst input output} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            connect_pin $inst [[$iterm getMTerm] getName] $input
+        } elseif {[$iterm isOutputSignal]} {
+            connect_pin $inst [[$iterm getMTerm] getName] $output
+        }
+    }
+}
+
+# The idle mux2i within reach of a site whose nearest idle nand2 and two nearest inverting gates other than
+# that nand2 stand closest to it by weighed distance, the farthest of the three counting; a tenth of its
+# distance to the site breaks ties
+proc select_spare {site} {
+    global idle_spares a1_spare_reach
+    set best ""
+    set best_score Inf
+    foreach inst [dict get $idle_spares sky130_fd_sc_hd__mux2i_1] {
+        if {[um [distance $inst $site]] > $a1_spare_reach} {
+            continue
+        }
+        set point [inst_center $inst]
+        set nand [nearest_spare sky130_fd_sc_hd__nand2_1 $point $site]
+        if {$nand eq ""} {
+            continue
+        }
+        lassign [nearest_inverting $point $site [list $nand]] first first_distance
+        lassign [nearest_inverting $point $site [list $nand $first]] second second_distance
+        set score [expr {max([distance $nand $point], $first_distance, $second_distance)
+            + 0.1 * [distance $inst $site]}]
+        if {$score < $best_score} {
+            set best $inst
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        error "no idle mux2i with an idle nand2 within reach of the site"
+    }
+    return $best
+}
+
 # Move one pin to a net, with dont_touch lifted on the spare and its tie net while the pin moves
 # A net that only loses pins keeps its wires less the branch to each departed pin, and a landing net that loses
 # its output is dropped. A net that gains a pin is routed again whole.
@@ -313,14 +397,15 @@ proc change_a {} {
     stage_log [format "change (a): site at (%.1f, %.1f) um, the input of %s" \
         [um [lindex $site 0]] [um [lindex $site 1]] [$cancelled getName]]
 
-    # Take the select at the site, and the mask and the turn's inverter beside the select, ahead of the
-    # repeaters that might use the spares there. The size-1 mux2i drives the mask and the turn's inverter, and in run r19, with the mask
-    # taken at the site, 100 um from the select, that net reached 0.897 ns at ss.
-    set select [take_spare a sky130_fd_sc_hd__mux2i_1 $site $site]
+    # Take the select, the mask and two inverting gates together, ahead of the repeaters that might use the
+    # spares there: the select is the idle mux2i within reach with an idle nand2 and two inverting gates
+    # closest to it. The size-1 mux2i drives the mask and the turn's inverting gate, which is taken first,
+    # and the mask drives the other.
+    set select [take_inst a [select_spare $site] $site $site]
     set select_point [inst_center $select]
     set mask [take_spare a sky130_fd_sc_hd__nand2_1 $select_point $site]
-    set invert [take_spare a sky130_fd_sc_hd__inv_1 [inst_center $mask] $site]
-    set step_invert [take_spare a sky130_fd_sc_hd__inv_1 $select_point $site]
+    set step_invert [take_inverting a $select_point $site]
+    set invert [take_inverting a [inst_center $mask] $site]
 
     # Select the running branch's gain-step flag, inverted
     set no_step [new_net a no_gain_step]
@@ -337,8 +422,7 @@ proc change_a {} {
     connect_pin $mask B $no_step
     connect_pin $mask Y $masked_n
     set masked [new_net a cancelled_masked]
-    connect_pin $invert A $masked_n
-    connect_pin $invert Y $masked
+    connect_inverting $invert $masked_n $masked
     connect_pin $cancelled D $masked
 
     # Find the turn's register, its input and the residual match
@@ -354,8 +438,7 @@ proc change_a {} {
 
     # Restore the selected flag's polarity beside the select, and repeat it to the turn's register
     set step [new_net a update_step]
-    connect_pin $step_invert A $no_step
-    connect_pin $step_invert Y $step
+    connect_inverting $step_invert $no_step $step
     set step [repeat_towards a $step [inst_center $step_invert] $turn_site update_step]
 
     # Pass the turn where the residual matches and the flag is set, and hold the old input elsewhere
@@ -403,7 +486,11 @@ proc drive_strength {inst} {
 }
 
 # Put each bit on the nor4 of a group that adds the least weighed wire, nearest pairs first, four bits per nor4
-proc assign_bits {group weights sinks} {
+# A bit's net carries A0's wire (the span of its pins) and the new branch, weighed by its driver. Where
+# that passes the driver's reach, a pair costs ten times the excess, and the group a hundred times its
+# largest excess, so that the group that keeps the worst net nearest its reach wins.
+proc assign_bits {group weights sinks lengths} {
+    global a1_bit_wire_reach
     set pairs {}
     foreach member $group {
         set centre [inst_center $member]
@@ -413,7 +500,8 @@ proc assign_bits {group weights sinks} {
                 set nearest [expr {min($nearest, abs([lindex $sink 0] - [lindex $centre 0])
                     + abs([lindex $sink 1] - [lindex $centre 1]))}]
             }
-            lappend pairs [list $bit $member [expr {$weight * [um $nearest]}]]
+            set excess [expr {max(0.0, $weight * ([dict get $lengths $bit] + [um $nearest]) - $a1_bit_wire_reach)}]
+            lappend pairs [list $bit $member [expr {$weight * [um $nearest] + 10.0 * $excess}] $excess]
         }
     }
     set assignment [dict create]
@@ -422,20 +510,73 @@ proc assign_bits {group weights sinks} {
     }
     set placed [dict create]
     set cost 0.0
+    set worst 0.0
     foreach pair [lsort -real -index 2 $pairs] {
-        lassign $pair bit member pair_cost
+        lassign $pair bit member pair_cost excess
         if {[dict exists $placed $bit] || [llength [dict get $assignment $member]] == 4} {
             continue
         }
         dict lappend assignment $member $bit
         dict set placed $bit 1
         set cost [expr {$cost + $pair_cost}]
+        set worst [expr {max($worst, $excess)}]
     }
-    return [list $cost $assignment]
+    return [list [expr {$cost + 100.0 * $worst}] $assignment]
+}
+
+# Half the perimeter of the box around a net's pins, which stands for the length of its A0 wire
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [inst_center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Distance from a point to the nearest pin of a net
+proc nearest_pin {net point} {
+    set nearest Inf
+    foreach iterm [$net getITerms] {
+        set nearest [expr {min($nearest, [distance [$iterm getInst] $point])}]
+    }
+    return $nearest
+}
+
+# Feed a nor4 pin through two inverters, the first beside the bit's register, so that the bit's net gains
+# the least wire. The bits over their driver's reach get this, farthest first, while the change stays within
+# its gates.
+proc repeat_bits {site} {
+    global a1_gate_limit used_spares a1_bit_wire_reach
+    set over [lsort -real -decreasing -index 0 $::a1_over_reach]
+    foreach entry $over {
+        lassign $entry reach port bit detect pin
+        set net [[$detect findITerm $pin] getNet]
+        set register [driver_inst $net]
+        if {[llength [dict get $used_spares b]] + 2 > $a1_gate_limit} {
+            stage_log [format "change (b): %s bit %d left at %.0f um on a size-%d register, over %.0f um: no gates left" \
+                $port $bit $reach [drive_strength $register] $a1_bit_wire_reach]
+            continue
+        }
+        stage_log [format "change (b): %s bit %d would carry %.0f um on a size-%d register, over %.0f um" \
+            $port $bit $reach [drive_strength $register] $a1_bit_wire_reach]
+        set near [take_spare b sky130_fd_sc_hd__inv_1 [inst_center $register] $site]
+        set far [take_spare b sky130_fd_sc_hd__inv_1 [inst_center $detect] $site]
+        set inverted [new_net b ${port}_bit${bit}_n]
+        set repeated [new_net b ${port}_bit${bit}]
+        connect_pin $near A $net
+        connect_pin $near Y $inverted
+        connect_pin $far A $inverted
+        connect_pin $far Y $repeated
+        connect_pin $detect $pin $repeated
+    }
 }
 
 proc change_b_output {port site} {
-    global a1_nor4_reach a1_spare_reach idle_spares
+    global a1_nor4_reach a1_spare_reach a1_bit_wire_reach idle_spares
     set bits [residual_bits $port]
     set point [centre_of [lmap net $bits {driver_inst $net}]]
     stage_log [format "change (b): %s registers at (%.1f, %.1f) um" $port [um [lindex $point 0]] [um [lindex $point 1]]]
@@ -445,6 +586,7 @@ proc change_b_output {port site} {
         set net [lindex $bits $bit]
         set weight($bit) [expr {1.0 / [drive_strength [driver_inst $net]]}]
         set sinks($bit) [lmap iterm [$net getITerms] {inst_center [$iterm getInst]}]
+        set length($bit) [um [pin_span $net]]
     }
 
     # Find bits 1 to 14 low in four idle nor4 that stand within reach of one another near the registers
@@ -466,7 +608,7 @@ proc change_b_output {port site} {
             continue
         }
         set group [lmap member $group {lindex $member 0}]
-        lassign [assign_bits $group [array get weight] [array get sinks]] cost assignment
+        lassign [assign_bits $group [array get weight] [array get sinks] [array get length]] cost assignment
 
         # Prefer a group with an idle and4 within reach of all four, which saves two gates
         set join [nearest_spare sky130_fd_sc_hd__and4_1 [centre_of $group] $site]
@@ -495,9 +637,17 @@ proc change_b_output {port site} {
         }
         set group_bits [dict get $best_assignment $member]
         foreach bit $group_bits pin {A B C D} {
-            if {$bit ne ""} {
-                connect_pin $detect $pin [lindex $bits $bit]
+            if {$bit eq ""} {
+                continue
             }
+            set net [lindex $bits $bit]
+            set reach [expr {$length($bit) + [um [nearest_pin $net [inst_center $detect]]]}]
+            stage_log [format "change (b): %s bit %d: span %.0f um and branch %.0f um on a size-%d register" \
+                $port $bit $length($bit) [expr {$reach - $length($bit)}] [drive_strength [driver_inst $net]]]
+            if {$weight($bit) * $reach > $a1_bit_wire_reach} {
+                lappend ::a1_over_reach [list [expr {$weight($bit) * $reach}] $port $bit $detect $pin]
+            }
+            connect_pin $detect $pin $net
         }
         stage_log "change (b): [$detect getName] takes $port bits [join $group_bits {, }]"
         set net [new_net b ${port}_low_[lindex $group_bits 0]]
@@ -577,9 +727,11 @@ foreach change [lsort -decreasing $a1_changes] {
             }
             set site [centre_of $registers]
             stage_log [format "change (b): site at (%.1f, %.1f) um" [um [lindex $site 0]] [um [lindex $site 1]]]
+            set a1_over_reach {}
             foreach port $a1_residual_ports {
                 change_b_output $port $site
             }
+            repeat_bits $site
         }
         default { error "unknown change $change" }
     }

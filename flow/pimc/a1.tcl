@@ -37,3 +37,7 @@ set a1_repeater_span 200.0
 set a1_repeater_limit 12
 # A size-1 nor4 drives about 30 um of routed wire within the slew limit at ss.
 set a1_nor4_reach 30.0
+# A size-1 register drives about 200 um of routed wire within the slew limit at ss. In run
+# r19's A1, res_q0[13] spanned about 150 um in A0 and gained a nor4 pin 84 um from its nearest pin, and read
+# 0.787 ns once routed again whole.
+set a1_bit_wire_reach 200.0
