@@ -51,7 +51,7 @@ MEMORY_PEAK = scripts/memory_peak.sh --log $(MEMORY_LOG)
 signoff:
 	@$(if $(findstring n,$(firstword -$(MAKEFLAGS))),,$(MEMORY_PEAK) --label "make signoff") $(MAKE) signoff-steps
 
-# A1's synthesis runs beside A0's flow, and A1's ECO stage (3 threads, up to 8 GB) beside A0's sign-off.
+# A1's synthesis runs beside A0's flow, and A1's ECO stage (6 threads) beside A0's sign-off.
 # A1's sign-off waits for the end of A0's, because a sign-off holds up to 15 GB plus about 5 GB for each
 # DRC and LVS job, and two at once have run out of the machine's 47 GB.
 # A0's own checks then run one at a time beside A1's sign-off. At 2 to 4 GB each they keep that phase

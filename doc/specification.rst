@@ -736,7 +736,10 @@ both apply in either order.
 The A1 layout is built by ``make a1`` from A0's final database in four
 steps and an antenna pass, and changes no mcon. The connection step (``flow/lib/a1_eco.tcl``)
 takes idle spare gates, those whose inputs are still tied and whose output
-is still on its landing net, near each change's site, moves their pins into
+is still on its landing net, near each change's site, and never those that
+``a1_avoided_spares`` in ``flow/pimc/a1.tcl`` names: ``spare_437_3`` and
+the gates of group 451, beside whose pins the routing step met clock wires
+that it holds and could not route (runs r14 and r20). It moves their pins into
 the changed logic and writes the connected design as DEF. A net that only
 loses pins (most tie nets) keeps its A0 wires less the branch to each
 departed pin, unless its remaining met1 still crosses that pin, a landing

@@ -100,12 +100,23 @@ proc nearest_net {source point} {
     return $best
 }
 
+# A spare that a pattern of a1_avoided_spares names is never taken
+proc avoided {name} {
+    global a1_avoided_spares
+    foreach pattern $a1_avoided_spares {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Index the idle spare gates: every signal input still on its group's tie net and the output on its A0 landing
 # A gate whose output A0 could not land is never taken, since connecting it would need a new mcon.
 set idle_spares [dict create]
 foreach inst [[block] getInsts] {
     if {![string match ${spare_prefix}_*_* [$inst getName]] || [is_scan_flop $inst]
-            || [$inst getName] in $a1_avoided_spares} {
+            || [avoided [$inst getName]]} {
         continue
     }
     set idle 1
