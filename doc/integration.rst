@@ -513,7 +513,10 @@ constraints changed.
      - Contents
    * - GDS
      - ``pimc.gds``
-     - a copy of the final GDS, streamed with the PDK's cell and SRAM layouts
+     - a copy of the final GDS, streamed with the PDK's cell and SRAM layouts;
+       the top cell holds NPC rectangles that merge the gaps under 0.27 um
+       between abutting cells (rule npc.2), so the cells' own NPC is not
+       all of the layer
    * - LEF
      - ``pimc.lef``
      - the abstract: every pin, and one obstruction over the wells and over

@@ -153,6 +153,26 @@ r19f    2026-12-26  routed repair final    ..        ..         ..              
                     round on r19's route
                     (8 threads): one
                     driver sized up
+r20d    2026-12-26  DRC of r19's stream    ..        ..         ..                0      ..
+                    with the NPC merge
+                    (dea811e): npc.2 and
+                    every other rule pass
+r20     2026-12-26  GDS of dea811e from    +0.363    0          +0.041  0         0, 0    1,302,977 (53.0%)
+                    r19's detailed route,
+                    make signoff: SIGNOFF
+                    PASS
+r20a1   2026-12-26  A1 ECO stage on r20's  ..        ..         ..                1      ..
+                    final database,
+                    stopped in routing
+                    round 3 on a marker
+                    beside a held clock
+                    wire
+r20a1b  2026-12-27  A1 ECO stage with      ..        ..         ..                ..     ..
+                    group 451 avoided
+                    (trial, 6 threads):
+                    rounds of 8 and 2
+                    markers, stopped in
+                    the third
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
@@ -239,6 +259,13 @@ Records:
   unrouted (r18a), slew broken on two nets with every antenna ratio met
   (r18b), change (b) alone (r18c), and the antenna pass on r17's A1
   (r18d).
+* ``r19_mended_layout.rst``: A0 and A1 laid out again from the mended RTL
+  and flow, both sign-offs failing on one npc.2 marker and slew, and trial
+  r19f of the routed repair stage's final round.
+* ``r20_closed_layout.rst``: the NPC merge and the final round through
+  A0's sign-off (SIGNOFF PASS), A1's ECO stage stopped in routing on a
+  marker beside a held clock wire, the DRC trial r20d and the trial
+  r20a1b with that spare group avoided.
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree

@@ -10,60 +10,56 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of run r19 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
+![Routed block of run r20 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
 
-The head of the repository is not signed off. Release 1.0 (commit
+The head of the repository is not released. Release 1.0 (commit
 f8cb27a, run r15) signed off A0; its A1 ended open on the frozen check.
 Since then four faults have been mended (commit bbec184): after an AXI
 reset the core paired with the S of the last `DELAY` write, in A1 a run
 of gain-step flags on one branch stopped the other branch's updates, the
 keep-out's met1 to met3 obstructions left out its 10 um halo, and the CI
 endpoint check missed a single unconstrained endpoint or unclocked
-register. Each has a test or bad case that failed before its mend. Run
-r19 (`runs/r19_mended_layout.rst`) laid out A0 and A1 again from the
-mended RTL and flow in the working checkout. A0 passed 27 of its
-sign-off checks with better margins than release 1.0, but failed two
-by small amounts: one npc.2 marker between two abutting cells, and one
-net at 0.7509 ns against the 0.75 ns slew limit at ss. A1
-was rebuilt on that database by its ECO stage. Its sign-off passed 28
-checks, among them equivalence with the patched RTL, the A1 bench with
-the new rate trials, every antenna ratio and the frozen check with li1
-and mcon unchanged. It failed the same npc.2 marker and the same slew
-net, which A1 inherits from A0, and two slew misses of its own: the
-size-1 `mux2i` of change (a) drove its flag net at 0.897 ns, and the
-residual register `u_mac.res_q0[13]`, whose net gains a `nor4` input of
-change (b), reached 0.787 ns at ss.
-The slew miss has a mend in the routed repair stage that has not yet
-run through sign-off, the npc.2 miss has none yet, and no release has
-been made from the mended design (`signoff/pending`).
+register. Each has a test or bad case that failed before its mend.
+Run r20 (`runs/r20_closed_layout.rst`) laid A0 out from the mended RTL
+and flow in the working checkout, on run r19's stages up to the detailed
+route, and A0 gave SIGNOFF PASS with all 30 checks: the stream now merges
+the NPC gap that two abutting cells left under rule npc.2 in r19, and the
+routed repair stage's final round sized up the driver that r19 left at
+0.7509 ns. A1 was not signed off in r20: its ECO stage stopped in the
+routing step on a marker between the tie net of spare group 451 and a
+clock wire that the step holds. The stage now avoids that group and
+routes at 6 threads. A trial of it (r20a1b) cleared that marker and left
+8 and then 2 markers beside held nets in its first two rounds, and was
+stopped in its third, so no A1 has been built and judged with the mends.
+No release has been made from the mended design (`signoff/pending`).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.363 ns (func) | r19 sign-off, dfd98c9 |
-| hold at every corner | slack >= 0 | +0.041 ns at ff, +0.095 ns at tt, +0.234 ns at ss, in func and shift | r19 sign-off, dfd98c9 |
-| RX sample to residual | <= 10 cycles | 8 cycles | r19 sign-off (bench, all runs), dfd98c9 |
-| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r19 sign-off (bench, `workload`), dfd98c9 |
-| measurement updates per branch | >= 300,000 /s | 345,988 /s; 314,950 /s with every sample of the other branch flagged | r19 sign-off (bench, `workload` and `gainstep`), dfd98c9 |
-| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,588 without buffers and ties | r19 sign-off, dfd98c9 |
-| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r19, dfd98c9 |
-| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r19, dfd98c9 |
-| keep-out | no cells and no met1 to met3 routing within the 10 um halo | obstructions and the floorplan check over 170 x 170 um; no cell, wire or via inside | r19, dfd98c9 (`check_floorplan.tcl` on the final database) |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.45% of the final cell area (459 groups, 31,130 um2), farthest row point 89.9 um; 2,831 of 3,044 spare gate outputs landed on an mcon and a met1 pad, 213 marked and never offered; A1 uses 19 for change (a) and 28 for change (b), at most 30 each | r19, dfd98c9 (`check_floorplan.tcl` on the final database, and `make a1-spares`) |
-| static IR drop per rail | <= 3% | 0.45% (8.04 mV), static, at the workload's power, fed at both ends of every met5 strap | r19 sign-off, dfd98c9 |
-| slew at ss | at most 0.75 ns | FAIL: 0.7509 ns on one net (`_200401_` to `_200402_/B`) | r19 sign-off, dfd98c9 |
-| DRC | no marker | FAIL: one npc.2 marker (0.16 um notch between the NPC of two abutting cells) | r19 sign-off, dfd98c9 |
-| clock insertion at ss | about 4 ns (plan) | `clk` mean 6.745 ns (6.078 to 7.298 ns), `axi_clk` 6.971 ns; 3.767 ns at tt | r19, dfd98c9, `make clock-report` on sign-off's extraction |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r19 sign-off, dfd98c9 |
-| scan shift through every chain | all 16 chains shift their own length | PASS: 12,733 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (218 s) | r19, dfd98c9, `make scan-shift` in `make signoff` |
-| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (36 s) | r19, dfd98c9, `make four-state` in `make signoff` |
-| A1: setup at ss, hold at ff | slack >= 0 | +0.360 ns, +0.042 ns | r19 A1 sign-off, dfd98c9 |
-| A1: residual output path with change (b) | setup slack > 0 | +3.368 ns at ss (`u_mac.res_q1[5]` to `res_q1[0]`) | r19 A1 sign-off, dfd98c9 |
-| A1: layers changed | mcon, met1 to met4 and their vias only | frozen check PASS with li1, mcon, via4 and met5 unchanged; the layer comparison did not run in r19 | r19, dfd98c9, `make a1-layers` |
-| A1: antenna ratios | every net within the kit's rules | PASS, 0 nets over; the antenna pass found nothing to route again | r19 A1 sign-off, dfd98c9 |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.363 ns (func) | r20 sign-off, dea811e |
+| hold at every corner | slack >= 0 | +0.041 ns at ff, +0.095 ns at tt, +0.234 ns at ss, in func and shift | r20 sign-off, dea811e |
+| RX sample to residual | <= 10 cycles | 8 cycles | r20 sign-off (bench, all runs), dea811e |
+| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r20 sign-off (bench, `workload`), dea811e |
+| measurement updates per branch | >= 300,000 /s | 345,988 /s; 314,950 /s with every sample of the other branch flagged | r20 sign-off (bench, `workload` and `gainstep`), dea811e |
+| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,588 without buffers and ties | r20 sign-off, dea811e |
+| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r20, dea811e |
+| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r20, dea811e |
+| keep-out | no cells and no met1 to met3 routing within the 10 um halo | obstructions and the floorplan check over 170 x 170 um; no cell, wire or via inside | r20, dea811e (`check_floorplan.tcl` on the final database) |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.45% of the final cell area (459 groups, 31,130 um2), farthest row point 89.9 um; 2,831 of 3,044 spare gate outputs landed on an mcon and a met1 pad, 213 marked and never offered; the A1 connection step takes 19 for change (a) and 30 for change (b), at most 30 each | r20, dea811e (`check_floorplan.tcl` on the final database, and A1's connection step; `make a1-spares` has not run on it) |
+| static IR drop per rail | <= 3% | 0.45% (8.04 mV), static, at the workload's power, fed at both ends of every met5 strap | r20 sign-off, dea811e |
+| slew at ss | at most 0.75 ns | PASS: worst 0.6638 ns, on an SRAM address pin held to the SDC's limit | r20 sign-off, dea811e |
+| DRC | no marker | PASS: no marker; the stream merged one 0.16 um NPC gap between two abutting cells | r20 sign-off, dea811e |
+| clock insertion at ss | about 4 ns (plan) | `clk` mean 6.745 ns (6.078 to 7.298 ns), `axi_clk` 6.971 ns; 3.767 ns at tt | r20, dea811e, `make clock-report` on sign-off's extraction |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r20 sign-off, dea811e |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,733 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (248 s) | r20, dea811e, `make scan-shift` in `make signoff` |
+| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (44 s) | r20, dea811e, `make four-state` in `make signoff` |
+| A1: setup at ss, hold at ff | slack >= 0 | not judged since the slew mends; +0.360 ns, +0.042 ns in r19 | r19 A1 sign-off, dfd98c9 |
+| A1: residual output path with change (b) | setup slack > 0 | not judged since the slew mends; +3.368 ns at ss in r19 (`u_mac.res_q1[5]` to `res_q1[0]`) | r19 A1 sign-off, dfd98c9 |
+| A1: layers changed | mcon, met1 to met4 and their vias only | not judged since the slew mends; in r19 the frozen check passed with li1, mcon, via4 and met5 unchanged, and the layer comparison did not run | r19, dfd98c9, `make a1-layers` |
+| A1: antenna ratios | every net within the kit's rules | not judged since the slew mends; PASS in r19, 0 nets over | r19 A1 sign-off, dfd98c9 |
 
-Bench figures come from the bench runs of r19's sign-off on the committed
+Bench figures come from the bench runs of r20's sign-off on the committed
 RTL. Flow figures come from the runs in [runs/README.rst](runs/README.rst).
 
 ## Release 1.0
@@ -114,16 +110,23 @@ Closed:
   case (AXI resets that move D, S or both, with the canceller on and off),
   and the `gainstep` run ends with two rate trials, each flagging every
   sample of one branch. The mutant check passes and coverage is above 99%.
+* A0 at the head: SIGNOFF PASS in run r20 with all 30 checks (setup
+  +0.363 ns at ss, hold +0.041 ns at ff, worst slew 0.6638 ns, no DRC
+  marker), and its own checks passing on the final database. The stream
+  merges NPC gaps under 0.27 um between abutting cells (rule npc.2), and
+  the routed repair stage sizes up a driver that its last extraction shows
+  over a slew or capacitance limit.
 * The project's own checks and their bad cases: the floorplan check (with
   the keep-out and its halo, `tests/cases/floorplan_halo_bad`), the CI
-  endpoint item (`tests/cases/ci_check_bad`), the scan shift, the
-  four-state run, the clock report, and A1's spare count and layer
-  comparison. Each bad case fails.
+  endpoint item (`tests/cases/ci_check_bad`), the stream's NPC merge
+  (`tests/cases/npc_merge`), the scan shift, the four-state run, the
+  clock report, and A1's spare count and layer comparison. Each bad case
+  fails.
 * A1's ECO builds change (a) with the turn passing at a flagged
-  cancellation (19 spare gates in run r19, 28 for change (b)). In r19 it
-  routed in two rounds (6 and 0 markers), and A1's sign-off passed
-  equivalence with the patched RTL (6 of 6), the A1 bench, every antenna
-  ratio and the frozen check (11 of 11, li1 and mcon unchanged).
+  cancellation. In r19 it routed in two rounds (6 and 0 markers), and
+  A1's sign-off passed equivalence with the patched RTL (6 of 6), the A1
+  bench, every antenna ratio and the frozen check (11 of 11, li1 and mcon
+  unchanged).
 * `make signoff` runs A1's sign-off only after A0's has ended, and
   `scripts/memory_peak.sh` writes the peak memory and wall time of each
   sign-off and of the whole run to `build/signoff/memory.log`.
@@ -131,33 +134,30 @@ Closed:
 
 Open:
 
-* A0 at the head is not signed off. In run r19 its sign-off failed two
-  checks and passed 27. One npc.2 marker (0.16 um against 0.27 um) lies
-  between an `o21ai_0` and an `and2_0` that abut: the `and2_0`'s NPC steps
-  in 0.16 um from its left edge, and no stage of the flow keeps such pairs
-  apart. One net is at 0.7509 ns against the 0.75 ns slew limit at ss,
-  left by the route of the routed repair stage's changed nets. The stage
-  now sizes up the drivers that its last extraction still shows over a
-  slew or capacitance limit and routes their nets again; on r19's route
-  that took `_200401_` from `o21ai_0` to `o21ai_1` (trial r19f), but it
-  has not run through sign-off.
-* A1 is not signed off. Besides the two misses that it inherits from A0,
-  r19's A1 failed the slew limit at ss on two nets of its own: the flag
-  net of change (a)'s `mux2i` (0.897 ns), which drove the mask taken
-  100 um away at the `res_cancelled` register, and the output of the
-  residual register `u_mac.res_q0[13]` (0.787 ns), which gains a `nor4`
-  input of change (b) and is routed again whole. The ECO stage now takes
-  the mask beside the select, but on r19's database the turn's inverter
-  then lies 102 um from it, so that net is not yet mended, and the
-  `res_q0[13]` net has no mend yet. The spare count and the layer
-  comparison did not run on r19's A1: the ECO script was changed while
-  the make ran, so their recipe began to rebuild A1, and that version of
-  the script stopped when it found no idle inverter for the turn (mended
-  since by taking that inverter ahead of the repeaters).
+* A1 is not signed off. Run r19's A1 failed the slew limit at ss on two
+  nets of its own: the flag net of change (a)'s `mux2i` (0.897 ns), with
+  the mask 100 um from the select, and the output of the residual register
+  `u_mac.res_q0[13]` (0.787 ns), which gains a `nor4` input of change (b).
+  The ECO stage now takes the select with a `nand2` and two inverting
+  gates beside it (the mask 12.2 um, the turn's inverter 4.3 um from the
+  select in r20), and charges each bit net of change (b) for its span and
+  branch over 200 um, feeding the worst through two inverters (30 gates).
+  In run r20 the ECO stage stopped in its routing step: change (b) took
+  two gates of spare group 451, its tie net was routed again whole, and a
+  marker beside a held clock wire at an input of the idle `spare_451_7`
+  stood through three rounds. The stage now avoids that group. Trial
+  r20a1b of it was stopped in its third routing round (8 and 2 markers
+  left by the first two), so no A1 has been built and judged with the
+  slew mends, and the spare count and the layer comparison have not run
+  on one.
 * No release has been made from the mended design: one `make signoff`
   from a clean checkout, the release runs of both revisions, and the
   hand-off views built from them are still to come. Release 1.0's views
   (built from r14's and r15's databases) describe the old layout.
+* The A1 ECO stage meets a spare whose tie pins lie beside a clock wire
+  only when its routing step fails on it, and then it is listed by hand
+  (`a1_avoided_spares`, two cases so far). The pruning step routes a tie
+  net again whole whenever its met1 still crosses a departed pin.
 * Clock insertion delay. The trees reach the registers at a mean of about
   7 ns at ss (`make clock-report` on sign-off's extraction), against the
   plan's 4 ns or less. No limit holds it, so it does not stop the
@@ -225,7 +225,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the testbench through `signoff` |
 | `make synth` | `build/pimc/1_synth.v` and its cell count per unit |
-| `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds` |
+| `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the databases of each stage, up to `build/pimc/6_final.gds`, whose stream merges NPC gaps under 0.27 um after the merge has passed its cases |
 | `make eco`, `make antenna` | the routed repair stage on the detailed route (corner extraction, port register clocks, clock pin slew at tt, slew, setup and hold repair, new nets timed on their global routes, reroute of the touched nets) and the antenna repair after it |
 | `make landing` | an mcon and a met1 pad on every open spare gate output, after the antenna stage; the final database is finished from it |
 | `make handoff`, `make handoff-a1` | the hand-off views of A0 in `build/pimc/handoff`, or of A1 in `build/a1/handoff`: GDS, LEF with the monitor and its halo open on met1 to met3, netlists without and with supply pins, and SPEF and Liberty at each corner and SDC for each mode (`doc/integration.rst`) |
