@@ -684,10 +684,12 @@ residual the update commits only if, besides the A0 conditions, the sample's
 flag for the update's branch is 0. A flagged sample ends its update like an
 uncancelled one: no weight, factor, bank bit or counter is written, and the
 engine is idle from the next cycle. Unlike an uncancelled sample, it passes
-the turn to the other branch, as a finished update does, so the next
-``est_start`` starts an update of the other branch if that branch is
-eligible. A run of flagged samples on one branch therefore never holds back
-the updates of the other branch, which keep their A0 rate.
+the turn to the other branch, as a finished update does. It passes the turn
+also when the sample is uncancelled or the branch's ``adapt_en`` is cleared
+in the cycle of its residual. The next ``est_start`` then starts an update
+of the other branch if that branch is eligible. A run of flagged samples on
+one branch therefore never holds back the updates of the other branch, which
+keep their A0 rate.
 
 The flag acts only on the update whose own sample carries it. A flag on any
 later sample leaves a running update alone, and the flag of the other branch
