@@ -173,13 +173,24 @@ r20a1b  2026-12-27  A1 ECO stage with      ..        ..         ..              
                     rounds of 8 and 2
                     markers, stopped in
                     the third
+r21     2026-12-27  GDS of 026f5d1 from a  +0.363    0          +0.041  0         0, 0    1,302,977 (53.0%)
+                    clean checkout, make
+                    signoff --release:
+                    SIGNOFF PASS at the
+                    release bars
+r21a1   2026-12-27  A1 ECO stage on r21's  ..        ..         ..                0      ..
+                    final database:
+                    routed clean in three
+                    rounds, stopped in
+                    its antenna pass on a
+                    new net
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last rows of r10, r11,
-r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15, r15a1, r16, r17, r17a1 and r18b hold sign-off's figures on its own extraction, and their
+r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15, r15a1, r16, r17, r17a1, r18b, r19, r19a1, r20 and r21 hold sign-off's figures on its own extraction, and their
 DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
@@ -266,6 +277,10 @@ Records:
   A0's sign-off (SIGNOFF PASS), A1's ECO stage stopped in routing on a
   marker beside a held clock wire, the DRC trial r20d and the trial
   r20a1b with that spare group avoided.
+* ``r21_release_build.rst``: one ``make signoff --release`` from a clean
+  checkout of 026f5d1: A0 SIGNOFF PASS at the release bars with r20's
+  figures, and A1's ECO stage routed clean and stopped in its antenna
+  pass on a new repeater net of change (a).
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree

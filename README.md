@@ -10,7 +10,7 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of run r20 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
+![Routed block of runs r20 and r21 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
 
 The head of the repository is not released. Release 1.0 (commit
 f8cb27a, run r15) signed off A0; its A1 ended open on the frozen check.
@@ -20,46 +20,42 @@ of gain-step flags on one branch stopped the other branch's updates, the
 keep-out's met1 to met3 obstructions left out its 10 um halo, and the CI
 endpoint check missed a single unconstrained endpoint or unclocked
 register. Each has a test or bad case that failed before its mend.
-Run r20 (`runs/r20_closed_layout.rst`) laid A0 out from the mended RTL
-and flow in the working checkout, on run r19's stages up to the detailed
-route, and A0 gave SIGNOFF PASS with all 30 checks: the stream now merges
-the NPC gap that two abutting cells left under rule npc.2 in r19, and the
-routed repair stage's final round sized up the driver that r19 left at
-0.7509 ns. A1 was not signed off in r20: its ECO stage stopped in the
-routing step on a marker between the tie net of spare group 451 and a
-clock wire that the step holds. The stage now avoids that group and
-routes at 6 threads. A trial of it (r20a1b) cleared that marker and left
-8 and then 2 markers beside held nets in its first two rounds, and was
-stopped in its third, so no A1 has been built and judged with the mends.
+Run r21 (`runs/r21_release_build.rst`), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 026f5d1, laid A0
+out from the mended RTL and flow, and A0 gave SIGNOFF PASS at the release
+bars with all 30 checks and every figure of run r20. A1 was not built: its
+ECO stage routed clean in three rounds (8, 2 and 0 markers), then stopped
+in its antenna pass, because the one net over an antenna ratio, a new
+repeater net of change (a), has no A0 wiring for the pass to give back.
 No release has been made from the mended design (`signoff/pending`).
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.363 ns (func) | r20 sign-off, dea811e |
-| hold at every corner | slack >= 0 | +0.041 ns at ff, +0.095 ns at tt, +0.234 ns at ss, in func and shift | r20 sign-off, dea811e |
-| RX sample to residual | <= 10 cycles | 8 cycles | r20 sign-off (bench, all runs), dea811e |
-| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r20 sign-off (bench, `workload`), dea811e |
-| measurement updates per branch | >= 300,000 /s | 345,988 /s; 314,950 /s with every sample of the other branch flagged | r20 sign-off (bench, `workload` and `gainstep`), dea811e |
-| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,588 without buffers and ties | r20 sign-off, dea811e |
-| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r20, dea811e |
-| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r20, dea811e |
-| keep-out | no cells and no met1 to met3 routing within the 10 um halo | obstructions and the floorplan check over 170 x 170 um; no cell, wire or via inside | r20, dea811e (`check_floorplan.tcl` on the final database) |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.45% of the final cell area (459 groups, 31,130 um2), farthest row point 89.9 um; 2,831 of 3,044 spare gate outputs landed on an mcon and a met1 pad, 213 marked and never offered; the A1 connection step takes 19 for change (a) and 30 for change (b), at most 30 each | r20, dea811e (`check_floorplan.tcl` on the final database, and A1's connection step; `make a1-spares` has not run on it) |
-| static IR drop per rail | <= 3% | 0.45% (8.04 mV), static, at the workload's power, fed at both ends of every met5 strap | r20 sign-off, dea811e |
-| slew at ss | at most 0.75 ns | PASS: worst 0.6638 ns, on an SRAM address pin held to the SDC's limit | r20 sign-off, dea811e |
-| DRC | no marker | PASS: no marker; the stream merged one 0.16 um NPC gap between two abutting cells | r20 sign-off, dea811e |
-| clock insertion at ss | about 4 ns (plan) | `clk` mean 6.745 ns (6.078 to 7.298 ns), `axi_clk` 6.971 ns; 3.767 ns at tt | r20, dea811e, `make clock-report` on sign-off's extraction |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r20 sign-off, dea811e |
-| scan shift through every chain | all 16 chains shift their own length | PASS: 12,733 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (248 s) | r20, dea811e, `make scan-shift` in `make signoff` |
-| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (44 s) | r20, dea811e, `make four-state` in `make signoff` |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.363 ns (func) | r21 sign-off, 026f5d1 |
+| hold at every corner | slack >= 0 | +0.041 ns at ff, +0.095 ns at tt, +0.234 ns at ss, in func and shift | r21 sign-off, 026f5d1 |
+| RX sample to residual | <= 10 cycles | 8 cycles | r21 sign-off (bench, all runs), 026f5d1 |
+| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r21 sign-off (bench, `workload`), 026f5d1 |
+| measurement updates per branch | >= 300,000 /s | 345,988 /s; 314,950 /s with every sample of the other branch flagged | r21 sign-off (bench, `workload` and `gainstep`), 026f5d1 |
+| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,588 without buffers and ties | r21 sign-off, 026f5d1 |
+| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r21, 026f5d1 |
+| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r21, 026f5d1 |
+| keep-out | no cells and no met1 to met3 routing within the 10 um halo | obstructions and the floorplan check over 170 x 170 um; no cell, wire or via inside | r21, 026f5d1 (`check_floorplan.tcl` on the final database) |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.45% of the final cell area (459 groups, 31,130 um2), farthest row point 89.9 um; 2,831 of 3,044 spare gate outputs landed on an mcon and a met1 pad, 213 marked and never offered; the A1 connection step takes 19 for change (a) and 30 for change (b), at most 30 each | r21, 026f5d1 (`check_floorplan.tcl` on the final database, and A1's connection step; `make a1-spares` has not run on it) |
+| static IR drop per rail | <= 3% | 0.45% (8.04 mV), static, at the workload's power, fed at both ends of every met5 strap | r21 sign-off, 026f5d1 |
+| slew at ss | at most 0.75 ns | PASS: worst 0.6638 ns, on an SRAM address pin held to the SDC's limit | r21 sign-off, 026f5d1 |
+| DRC | no marker | PASS: no marker; the stream merged one 0.16 um NPC gap between two abutting cells | r21 sign-off, 026f5d1 |
+| clock insertion at ss | about 4 ns (plan) | `clk` mean 6.745 ns (6.078 to 7.298 ns), `axi_clk` 6.971 ns; 3.767 ns at tt | r21, 026f5d1, `make clock-report` on sign-off's extraction |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r21 sign-off, 026f5d1 |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,733 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (242 s) | r21, 026f5d1, `make scan-shift` in `make signoff` |
+| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (40 s) | r21, 026f5d1, `make four-state` in `make signoff` |
 | A1: setup at ss, hold at ff | slack >= 0 | not judged since the slew mends; +0.360 ns, +0.042 ns in r19 | r19 A1 sign-off, dfd98c9 |
 | A1: residual output path with change (b) | setup slack > 0 | not judged since the slew mends; +3.368 ns at ss in r19 (`u_mac.res_q1[5]` to `res_q1[0]`) | r19 A1 sign-off, dfd98c9 |
 | A1: layers changed | mcon, met1 to met4 and their vias only | not judged since the slew mends; in r19 the frozen check passed with li1, mcon, via4 and met5 unchanged, and the layer comparison did not run | r19, dfd98c9, `make a1-layers` |
 | A1: antenna ratios | every net within the kit's rules | not judged since the slew mends; PASS in r19, 0 nets over | r19 A1 sign-off, dfd98c9 |
 
-Bench figures come from the bench runs of r20's sign-off on the committed
+Bench figures come from the bench runs of r21's sign-off on the committed
 RTL. Flow figures come from the runs in [runs/README.rst](runs/README.rst).
 
 ## Release 1.0
@@ -110,12 +106,14 @@ Closed:
   case (AXI resets that move D, S or both, with the canceller on and off),
   and the `gainstep` run ends with two rate trials, each flagging every
   sample of one branch. The mutant check passes and coverage is above 99%.
-* A0 at the head: SIGNOFF PASS in run r20 with all 30 checks (setup
-  +0.363 ns at ss, hold +0.041 ns at ff, worst slew 0.6638 ns, no DRC
-  marker), and its own checks passing on the final database. The stream
-  merges NPC gaps under 0.27 um between abutting cells (rule npc.2), and
-  the routed repair stage sizes up a driver that its last extraction shows
-  over a slew or capacitance limit.
+* A0 at the head: SIGNOFF PASS at the release bars in run r21, one `make
+  signoff SIGNOFF_FLAGS=--release` from a clean checkout of 026f5d1, with
+  all 30 checks (setup +0.363 ns at ss, hold +0.041 ns at ff, worst slew
+  0.6638 ns, no DRC marker, the record check within 2%), and its own
+  checks passing on the final database. The stream merges NPC gaps under
+  0.27 um between abutting cells (rule npc.2), and the routed repair stage
+  sizes up a driver that its last extraction shows over a slew or
+  capacitance limit.
 * The project's own checks and their bad cases: the floorplan check (with
   the keep-out and its halo, `tests/cases/floorplan_halo_bad`), the CI
   endpoint item (`tests/cases/ci_check_bad`), the stream's NPC merge
@@ -140,20 +138,23 @@ Open:
   `u_mac.res_q0[13]` (0.787 ns), which gains a `nor4` input of change (b).
   The ECO stage now takes the select with a `nand2` and two inverting
   gates beside it (the mask 12.2 um, the turn's inverter 4.3 um from the
-  select in r20), and charges each bit net of change (b) for its span and
-  branch over 200 um, feeding the worst through two inverters (30 gates).
-  In run r20 the ECO stage stopped in its routing step: change (b) took
-  two gates of spare group 451, its tie net was routed again whole, and a
-  marker beside a held clock wire at an input of the idle `spare_451_7`
-  stood through three rounds. The stage now avoids that group. Trial
-  r20a1b of it was stopped in its third routing round (8 and 2 markers
-  left by the first two), so no A1 has been built and judged with the
-  slew mends, and the spare count and the layer comparison have not run
-  on one.
-* No release has been made from the mended design: one `make signoff`
-  from a clean checkout, the release runs of both revisions, and the
-  hand-off views built from them are still to come. Release 1.0's views
-  (built from r14's and r15's databases) describe the old layout.
+  select), and charges each bit net of change (b) for its span and branch
+  over 200 um, feeding the worst through two inverters (30 gates). In run
+  r21 the stage, which avoids spare group 451 since r20, routed clean in
+  three rounds (8, 2 and 0 markers in 2,946, 1,182 and 880 s at 6
+  threads). Its antenna check then named one net, `a1_a_step1_4`, which
+  links two inverters of change (a)'s `step1` repeater chain 193.1 um
+  apart (met2 side-area ratio 516.06 against 400). The antenna pass gives
+  a failing net its A0 wiring back and routes only its branches, and this
+  net is new in A1, so the pass stopped on it. No A1 has been built and
+  judged with the slew mends, and the spare count and the layer comparison
+  have not run on one.
+* No release has been made from the mended design: A1 must be built and
+  signed off, the release runs of both revisions made, and the hand-off
+  views built from them. Release 1.0's views (built from r14's and r15's
+  databases) describe the old layout. Run r21's whole `make signoff`
+  would take about 7 h on this machine (A0's flow alone took 3 h 46 min
+  to GDS), longer than r17's 4 h 58 min on the same A0 inputs.
 * The A1 ECO stage meets a spare whose tie pins lie beside a clock wire
   only when its routing step fails on it, and then it is listed by hand
   (`a1_avoided_spares`, two cases so far). The pruning step routes a tie
