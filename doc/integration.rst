@@ -10,16 +10,13 @@ for the metal-only respin A1. The ports and registers are described in
 *Boaster-PIMC interface*, and the processing in *Boaster-PIMC
 specification*.
 
-Revision A0 is signed off. Unless a table or a sentence names another
-run, the figures here come from run r21, one ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 026f5d1. Its
-sign-off of A0 gave SIGNOFF PASS at the release bars in both modes at every
-corner, and A0's own checks passed on the final database. Run r20 laid out
-the same A0 and gave the same figures. No release has been made from this
-layout. Release 1.0 (commit f8cb27a, run r15) built an earlier A0 layout
-and an A1 on it. The A1 figures come from trial r22a1b, which built A1 on
-run r21's A0 database and whose sign-off gave SIGNOFF PASS at the release
-bars. No release of A1 has been made from it either.
+Both revisions are signed off and released as release 1.1. Run r23, one
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+a2631d1, built A0 and then A1 on A0's final database, and both sign-offs
+gave SIGNOFF PASS at the release bars in both modes at every corner, with
+the own checks of both revisions passing. Its final databases are
+byte-identical to those of run r21 (A0) and trial r22a1b (A1), whose
+figures the sections below give where they name those runs.
 
 Outline
 -------
@@ -573,8 +570,10 @@ read with ``read_sdc`` on the hand-off netlist alone. The reference register
 belongs to one layout, so use each SDC with the netlist and SPEF of the same
 folder.
 
-The present views come from the final database of run r21 (A0) and from
-that of trial r22a1b (A1), whose ECO stage ran on r21's A0.
+The views were first written from the final database of run r21 (A0) and
+from that of trial r22a1b (A1), whose ECO stage ran on r21's A0. Written
+again from the databases of release 1.1 (run r23), every view equals
+those but for the date line of each SPEF and the record dates of the GDS.
 ``make -j 2 handoff HANDOFF_THREADS=1`` built the A0 views in 10 min, and
 ``make -j 2 handoff-a1 HANDOFF_THREADS=1`` built the A1 views in 9 min
 35 s. The two builds ran at the same time, beside a CI run. Each view was

@@ -197,13 +197,23 @@ r22c    2026-12-27  detailed route of      ..        ..         ..              
                     r21's global route at
                     15 threads, stopped
                     after two passes
+r23     2026-12-27  GDS of a2631d1 from a  +0.363    0          +0.041  0         0, 0    1,302,977 (53.0%)
+                    clean checkout, make
+                    signoff --release:
+                    SIGNOFF PASS at the
+                    release bars
+r23a1   2026-12-27  A1 ECO stage on r23's  +0.358    0          +0.041  0         0, 0    1,302,977 (53.0%)
+                    final database, in the
+                    same make: SIGNOFF
+                    PASS at the release
+                    bars (release 1.1)
 ======  ==========  =====================  ========  =========  ======  ========  =====  ==================
 
 Up to r7 the slack columns hold the flow constraints, which leave
 ``scan_en`` and ``test_mode`` free. From r9 on they hold the functional
 figures (both test inputs low), with propagated clocks from the clock tree
 on, and global-route parasitics at global route. The last rows of r10, r11,
-r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15, r15a1, r16, r17, r17a1, r18b, r19, r19a1, r20, r21, r22a1 and r22a1b hold sign-off's figures on its own extraction, and their
+r12, r12e, r13, r14, r14a1, r14a1c, r14a1d, r15, r15a1, r16, r17, r17a1, r18b, r19, r19a1, r20, r21, r22a1, r22a1b, r23 and r23a1 hold sign-off's figures on its own extraction, and their
 DRC column the router's markers and the markers of the kit's deck; r11's deck ran on a
 GDS streamed wrong and has no count (its record). r11 also misses hold at
 tt by 0.000345 ns on one endpoint, and r12 by 0.008 ns there.
@@ -298,6 +308,9 @@ Records:
   above met2, the pruning step routes a tie net again whole where its wiring
   met in a departed pin's li1, and A1 on r21's A0 gives SIGNOFF PASS at the
   release bars (r22a1b); the detailed route at 15 threads (r22c).
+* ``r23_release_1_1.rst``: release 1.1, one ``make signoff --release`` from
+  a clean checkout of a2631d1, in which A0 and A1 both give SIGNOFF PASS at
+  the release bars with their own checks passing.
 
 Trial r12a ran the clock tree stage alone on r11's placement at 8
 threads, with clock wires over 400 um repeated after the tree

@@ -10,55 +10,71 @@ slave for settings and status. The specification is in
 [doc/specification.rst](doc/specification.rst) and the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of runs r20 and r21 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
+![Routed block of release 1.1, runs r20, r21 and r23 (met2 to met4): window banks at the west end, factor banks at the east, the keep-out left of centre](runs/pimc_route.png)
 
-The head of the repository is not released. Release 1.0 (commit
-f8cb27a, run r15) signed off A0; its A1 ended open on the frozen check.
-Since then four faults have been mended (commit bbec184): after an AXI
-reset the core paired with the S of the last `DELAY` write, in A1 a run
-of gain-step flags on one branch stopped the other branch's updates, the
-keep-out's met1 to met3 obstructions left out its 10 um halo, and the CI
-endpoint check missed a single unconstrained endpoint or unclocked
-register. Each has a test or bad case that failed before its mend.
-Run r21 (`runs/r21_release_build.rst`), one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 026f5d1, laid A0
-out from the mended RTL and flow, and A0 gave SIGNOFF PASS at the release
-bars with all 30 checks and every figure of run r20. Its A1 stopped in the
-ECO stage's antenna pass on a net that is new in A1. With that pass and the
-pruning of tie nets mended, trial r22a1b (`runs/r22_a1_new_nets.rst`)
-built A1 on r21's A0 database, and A1's sign-off gave SIGNOFF PASS at the
-release bars with all 31 checks. No release has been made from the mended
-design: one `make signoff` from a clean checkout must still build and sign
-off both revisions.
+Release 1.1 is the design of commit a2631d1, and both revisions are signed
+off: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run
+r23, `runs/r23_release_1_1.rst`) gave SIGNOFF PASS at the release bars for
+A0 and for A1, and the project's own checks passed. Since release 1.0
+(commit f8cb27a, run r15) four faults have been mended (commit bbec184):
+after an AXI reset the core paired with the S of the last `DELAY` write,
+in A1 a run of gain-step flags on one branch stopped the other branch's
+updates, the keep-out's met1 to met3 obstructions left out its 10 um halo,
+and the CI endpoint check missed a single unconstrained endpoint or
+unclocked register. Each has a test or bad case that failed before its
+mend. The A1 ECO stage now also routes a net that is new in A1 again above
+met2 when it breaks an antenna ratio, and routes a tie net again whole
+where its wiring met only in a departed pin's li1.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.363 ns (func) | r21 sign-off, 026f5d1 |
-| hold at every corner | slack >= 0 | +0.041 ns at ff, +0.095 ns at tt, +0.234 ns at ss, in func and shift | r21 sign-off, 026f5d1 |
-| RX sample to residual | <= 10 cycles | 8 cycles | r21 sign-off (bench, all runs), 026f5d1 |
-| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r21 sign-off (bench, `workload`), 026f5d1 |
-| measurement updates per branch | >= 300,000 /s | 345,988 /s; 314,950 /s with every sample of the other branch flagged | r21 sign-off (bench, `workload` and `gainstep`), 026f5d1 |
-| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,588 without buffers and ties | r21 sign-off, 026f5d1 |
-| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r21, 026f5d1 |
-| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r21, 026f5d1 |
-| keep-out | no cells and no met1 to met3 routing within the 10 um halo | obstructions and the floorplan check over 170 x 170 um; no cell, wire or via inside | r21, 026f5d1 (`check_floorplan.tcl` on the final database) |
-| spare cells | about 2.5% of cell area, every row point within 100 um | 2.45% of the final cell area (459 groups, 31,130 um2), farthest row point 89.9 um; 2,831 of 3,044 spare gate outputs landed on an mcon and a met1 pad, 213 marked and never offered; A1 takes 19 for change (a) and 30 for change (b), at most 30 each | r21, 026f5d1 (`check_floorplan.tcl` on the final database), and r22a1b (`make a1-spares`) |
-| static IR drop per rail | <= 3% | 0.45% (8.04 mV), static, at the workload's power, fed at both ends of every met5 strap | r21 sign-off, 026f5d1 |
-| slew at ss | at most 0.75 ns | PASS: worst 0.6638 ns, on an SRAM address pin held to the SDC's limit | r21 sign-off, 026f5d1 |
-| DRC | no marker | PASS: no marker; the stream merged one 0.16 um NPC gap between two abutting cells | r21 sign-off, 026f5d1 |
-| clock insertion at ss | about 4 ns (plan) | `clk` mean 6.745 ns (6.078 to 7.298 ns), `axi_clk` 6.971 ns; 3.767 ns at tt | r21, 026f5d1, `make clock-report` on sign-off's extraction |
-| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r21 sign-off, 026f5d1 |
-| scan shift through every chain | all 16 chains shift their own length | PASS: 12,733 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (242 s) | r21, 026f5d1, `make scan-shift` in `make signoff` |
-| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (40 s) | r21, 026f5d1, `make four-state` in `make signoff` |
-| A1: setup at ss, hold at ff | slack >= 0 | +0.358 ns (func), +0.041 ns | r22a1b A1 sign-off, on r21's A0 |
-| A1: residual output path with change (b) | setup slack > 0 | +3.372 ns at ss (`u_mac.res_i0[8]` to `res_i0[0]`) | r22a1b A1 sign-off, on r21's A0 |
-| A1: layers changed | mcon, met1 to met4 and their vias only | PASS: of 55 layers only met1 to met4, via, via2 and via3 differ; the frozen check finds li1, mcon, via4 and met5 unchanged | r22a1b, `make a1-layers` |
-| A1: antenna ratios | every net within the kit's rules | PASS, 0 nets over; the ECO stage's antenna pass routed one new net again above met2 | r22a1b A1 sign-off, on r21's A0 |
+| core clock at ss, 1.60 V, 100 C | 12.70 ns, setup slack >= 0 | +0.363 ns (func) | r23 sign-off, a2631d1 |
+| hold at every corner | slack >= 0 | +0.041 ns at ff, +0.095 ns at tt, +0.234 ns at ss, in func and shift | r23 sign-off, a2631d1 |
+| RX sample to residual | <= 10 cycles | 8 cycles | r23 sign-off (bench, all runs), a2631d1 |
+| innovation to new weights (8 weights) | <= 80 cycles | 66 cycles | r23 sign-off (bench, `workload`), a2631d1 |
+| measurement updates per branch | >= 300,000 /s | 345,988 /s; 314,950 /s with every sample of the other branch flagged | r23 sign-off (bench, `workload` and `gainstep`), a2631d1 |
+| synthesized cells (8 weights) | 145,000 planned, 290,000 ceiling | 144,588 without buffers and ties | r23 sign-off, a2631d1 |
+| die area | at most 5,554,254 um2 | 5,554,253.76 um2 (2,788.28 x 1,992.00 um) | r23, a2631d1 |
+| utilization at the floorplan | 46% | 46.0%, 53.0% after routing | r23, a2631d1 |
+| keep-out | no cells and no met1 to met3 routing within the 10 um halo | obstructions and the floorplan check over 170 x 170 um; no cell, wire or via inside | r23, a2631d1 (`check_floorplan.tcl` on the final database) |
+| spare cells | about 2.5% of cell area, every row point within 100 um | 2.45% of the final cell area (459 groups, 31,130 um2), farthest row point 89.9 um; 2,831 of 3,044 spare gate outputs landed on an mcon and a met1 pad, 213 marked and never offered; A1 takes 19 for change (a) and 30 for change (b), at most 30 each | r23, a2631d1 (`check_floorplan.tcl` on the final database, and `make a1-check` for A1) |
+| static IR drop per rail | <= 3% | 0.45% (8.04 mV), static, at the workload's power, fed at both ends of every met5 strap | r23 sign-off, a2631d1 |
+| slew at ss | at most 0.75 ns | PASS: worst 0.6638 ns, on an SRAM address pin held to the SDC's limit | r23 sign-off, a2631d1 |
+| DRC | no marker | PASS: no marker; the stream merged one 0.16 um NPC gap between two abutting cells | r23 sign-off, a2631d1 |
+| clock insertion at ss | about 4 ns (plan) | `clk` mean 6.745 ns (6.078 to 7.298 ns), `axi_clk` 6.971 ns; 3.767 ns at tt | r23, a2631d1, `make clock-report` on sign-off's extraction |
+| bench coverage | 90% of lines and branches | 100% of lines, 99.57% of branches | r23 sign-off, a2631d1 |
+| scan shift through every chain | all 16 chains shift their own length | PASS: 12,733 flops, 828 or 829 per `clk` chain, 300 on `axi_clk` (95 s) | r23, a2631d1, `make scan-shift` in `make signoff` |
+| no control output unknown after reset | four-state run of the netlist | PASS: no control output unknown after reset (22 s) | r23, a2631d1, `make four-state` in `make signoff` |
+| A1: setup at ss, hold at ff | slack >= 0 | +0.358 ns (func), +0.041 ns | r23 A1 sign-off, a2631d1 |
+| A1: residual output path with change (b) | setup slack > 0 | +3.372 ns at ss (`u_mac.res_i0[8]` to `res_i0[0]`) | r23 A1 sign-off, a2631d1 |
+| A1: layers changed | mcon, met1 to met4 and their vias only | PASS: of 55 layers only met1 to met4, via, via2 and via3 differ; the frozen check finds li1, mcon, via4 and met5 unchanged | r23, a2631d1, `make a1-check` in `make signoff` |
+| A1: antenna ratios | every net within the kit's rules | PASS, 0 nets over; the ECO stage's antenna pass routed one new net again above met2 | r23 A1 sign-off, a2631d1 |
 
-Bench figures come from the bench runs of r21's sign-off on the committed
+Bench figures come from the bench runs of r23's sign-offs on the committed
 RTL. Flow figures come from the runs in [runs/README.rst](runs/README.rst).
+
+## Release 1.1
+
+Release 1.1 is the design of commit a2631d1, which run r23 built from a
+clean checkout, with `build/` linked to an empty folder, by one `make
+signoff SIGNOFF_FLAGS=--release` (`runs/r23_release_1_1.rst`). Later
+commits change only documents and run records. The make ended with status
+0 after 4 h 14 min, at a peak of 40.3 GB. A0's and A1's final databases are
+byte-identical to those of run r21 and trial r22a1b. The release contains:
+
+* revision A0: the RTL and testbench frozen at commit 33b9d40 with the
+  mends since, the reference model, the constraints of both modes and the
+  flow that builds the signed-off database (SIGNOFF PASS at the release
+  bars, 30 checks);
+* revision A1: the two changes and the testbench correction as patches in
+  `eco/`, the ECO stage that applies them to A0's final database, its
+  sign-off configuration and the project's A1 checks (SIGNOFF PASS at the
+  release bars, 31 checks);
+* the rules that build the hand-off views of both revisions (`make handoff`
+  and `make handoff-a1`, run on r23's databases after the make), and the
+  integration notes in `doc/integration.rst`.
 
 ## Release 1.0
 
@@ -108,14 +124,13 @@ Closed:
   case (AXI resets that move D, S or both, with the canceller on and off),
   and the `gainstep` run ends with two rate trials, each flagging every
   sample of one branch. The mutant check passes and coverage is above 99%.
-* A0 at the head: SIGNOFF PASS at the release bars in run r21, one `make
-  signoff SIGNOFF_FLAGS=--release` from a clean checkout of 026f5d1, with
-  all 30 checks (setup +0.363 ns at ss, hold +0.041 ns at ff, worst slew
-  0.6638 ns, no DRC marker, the record check within 2%), and its own
-  checks passing on the final database. The stream merges NPC gaps under
-  0.27 um between abutting cells (rule npc.2), and the routed repair stage
-  sizes up a driver that its last extraction shows over a slew or
-  capacitance limit.
+* A0: SIGNOFF PASS at the release bars in run r23, the `make signoff` of
+  release 1.1, with all 30 checks (setup +0.363 ns at ss, hold +0.041 ns
+  at ff, worst slew 0.6638 ns, no DRC marker, the record check within 2%),
+  and its own checks passing on the final database. The stream merges NPC
+  gaps under 0.27 um between abutting cells (rule npc.2), and the routed
+  repair stage sizes up a driver that its last extraction shows over a
+  slew or capacitance limit.
 * The project's own checks and their bad cases: the floorplan check (with
   the keep-out and its halo, `tests/cases/floorplan_halo_bad`), the CI
   endpoint item (`tests/cases/ci_check_bad`), the stream's NPC merge
@@ -123,9 +138,9 @@ Closed:
   clock report, A1's spare count and layer comparison, and the A1 ECO
   stage's last antenna check (`tests/cases/antenna_left_bad`). Each bad
   case fails.
-* A1 on r21's A0 database: SIGNOFF PASS at the release bars in trial
-  r22a1b, with all 31 checks (setup +0.358 ns at ss, hold +0.041 ns at ff,
-  worst slew 0.6638 ns on the same SRAM pin as A0, every antenna ratio
+* A1: SIGNOFF PASS at the release bars in run r23, on that run's A0
+  database, with all 31 checks (setup +0.358 ns at ss, hold +0.041 ns at
+  ff, worst slew 0.6638 ns on the same SRAM pin as A0, every antenna ratio
   within the rules, the frozen check 11 of 11 with li1 and mcon unchanged,
   no DRC marker, LVS clean). A1's own checks passed on its final database:
   the spare count, the layer comparison, the floorplan check, the scan
@@ -142,16 +157,9 @@ Closed:
 
 Open:
 
-* No release has been made from the mended design. One `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout must build and sign off
-  both revisions, and the release runs and the hand-off views follow from
-  it. `make handoff` and `make handoff-a1` have run on r21's and r22a1b's
-  databases, and their views read back as the integration notes give. On
-  this machine that make takes about 6 h 30 min: r21
-  reached A0's GDS in 3 h 46 min, A1's ECO stage took 1 h 21 min in
-  r22a1b and A1's sign-off 1 h 20 min, bound by its DRC item. r17 ran the
-  whole make in 4 h 58 min, and r19's detailed route took 4,040 s against
-  r21's 5,994 s on the same inputs.
+* Two makes started at once in one checkout can stop on a stage stamp
+  that both rewrite, as `make handoff` did beside `make handoff-a1` after
+  r23. Give both targets to one make instead.
 * The A1 ECO stage meets a spare whose tie pins lie beside a clock wire
   only when its routing step fails on it, and then it is listed by hand
   (`a1_avoided_spares`, two cases so far). The pruning step routes a tie
